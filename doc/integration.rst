@@ -1,0 +1,325 @@
+Taormina-RMI integration notes
+==============================
+
+Taormina-RMI is delivered as the hard macro ``rmi_top``, about 295 x 228 um in
+ASAP7, in two revisions. A0 is closed at hold uncertainty 5 ps and maximum
+transition 120 ps, and B0 is A0 after a hold and transition ECO, at 10 ps and
+90 ps, with the same outline, pins, power grid and clock tree. It abuts the
+core's vector register file on its north edge. Its ports, commands and registers
+are specified in the Taormina-RMI interface specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions from a clean checkout and
+writes them to ``build/handoff/a0/`` and ``build/handoff/b0/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``rmi_top.gds``
+     - Partitions merged. The SRAMs are abstract cells with no drawn content.
+   * - Abstract
+     - ``rmi_top.lef``
+     - Pins, obstructions and the M7 supply straps
+   * - Timing
+     - ``rmi_top_ss.lib``, ``rmi_top_tt.lib``, ``rmi_top_ff.lib``
+     - SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C
+   * - Netlist
+     - ``rmi_top.v``
+     - Hierarchical, with the partitions' netlists and scan chains stitched
+   * - Parasitics
+     - ``rmi_top.spef``
+     - One file, because the PDK has one set of RC rules
+   * - Constraints
+     - ``rmi_top_func.sdc``, ``rmi_top_shift.sdc``
+     - One per mode, clocks named ``clk`` and ``pclk``
+
+The SRAM ``rmi_sram_1r1w_128x64`` has no GDS and only a typical Liberty view,
+because the PDK has no two-port memory and the project generates its abstract.
+The chip must provide a memory with the same LEF, pins and timing. Every timing
+and IR-drop figure that rests on the SRAM's abstract is an estimate, and the
+Liberty views of ``rmi_top`` carry this uncertainty. The SRAM's LEF, Liberty and
+behavioral model are shipped with the macro.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz in mode ``func``. ``pclk`` runs at 100 MHz and is
+asynchronous to ``clk``, and the slot makes no assumption about their phase.
+Both clocks enter on the west edge and must run whenever either reset is
+asserted, because the partitions reset synchronously.
+
+``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the slot.
+Each must be held low for at least 4 ``pclk`` periods plus 8 ``clk`` periods,
+which is 48 ns in mode ``func`` and 120 ns in mode ``shift``. Either reset can be
+applied alone, and the Taormina-RMI interface specification, section
+"Resets", gives what the other domain then sees.
+
+Software follows this sequence:
+
+1. At power-up, hold both resets for the minimum length and release them in
+   either order.
+2. Write the CFG registers, write CTRL.COMMIT = 1 and poll CTRL until COMMIT
+   reads 0. Then the core may issue START.
+3. After a core reset alone, poll CTRL until COMMIT reads 0 before the next
+   START. The slot resends the last committed set by itself.
+4. After an APB reset no set is held, so a core reset that comes before the
+   next commit leaves the core domain with reset values, and START is rejected.
+   Commit a set before the next START.
+
+The next block's set can be committed while the current block is being received
+or read, because it becomes active only at the next START.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Outside the slot
+     - Period
+     - Assumed driver and load
+   * - ``opd_*``, ``cmd_*``, ``res_*``
+     - 450 ps
+     - 1.0 ns
+     - BUFx2_ASAP7_75t_L, 2 fF
+   * - ``apb_*``
+     - 5 ns
+     - 10 ns
+     - BUFx2_ASAP7_75t_L, 5 fF
+   * - ``scan_in``, ``scan_out`` (mode ``shift``)
+     - 5 ns
+     - 10 ns
+     - BUFx2_ASAP7_75t_L, 5 fF
+
+The budgets outside the slot count from the mean clock arrival at the slot's
+port registers, not from its ``clk`` pin. The chip's clock tree must therefore
+balance the slot's internal clock latency, which its Liberty views give, against
+the register file's. Every operand, command and result port is registered directly behind its pin,
+and ``res_*``, ``opd_ready`` and ``cmd_ready`` come straight from registers.
+
+North-edge pins
+---------------
+
+The 1,059 pins of the operand, command and result ports are on M5 at a pitch of
+0.24 um (every fifth track), in the order given in the Taormina-RMI interface
+specification, section "Pin order on the north edge". The row spans about 254 um and
+starts about 20 um from the west corner with lane 0. The register file's pins
+must match this order and pitch so that the buses abut without crossing. APB,
+clocks, resets and scan ports are on the west edge.
+
+Power
+-----
+
+The supplies ``VDD`` and ``VSS`` are M7 straps over the whole macro, which are
+its supply pins. The chip's grid connects to them from M8 and above. The slot
+uses its 3% static IR-drop limit internally, 1.5% in each partition and 1.5% in
+the top, measured from the M7 pins, so the drop in the chip's grid above them is
+the chip's own. Each of the 32 SRAMs is modeled at 1.5 mW.
+
+Scan
+----
+
+In mode ``func``, ``scan_en`` and ``test_mode`` must be held at 0. To shift, set
+``scan_en`` and ``test_mode`` to 1 and run both clocks at 100 MHz. ``test_mode``
+forces every clock gate on and bypasses the reset synchronizers, so the resets
+act directly from the pins. The 24 chains and their clocks are listed in the
+Taormina-RMI interface specification, section "Scan and test". Chain 23 is on ``pclk`` and
+every other chain on ``clk``.
+
+The PDK's scan flop (SDFH) has only an inverted output, so each flop on a chain
+inverts the data that passes through it. The pattern tool must account for this,
+and a chain's overall polarity follows the parity of its length. The chains are
+stitched after placement, and their lengths and order can be read from the
+netlist.
+
+Partition ports
+---------------
+
+Every partition port except ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` is registered inside the partition. An input goes
+straight to a flop and an output comes straight from one. ``rst_n`` at a
+partition is a synchronous active-low reset driven by a register in the top.
+The scan ports are declared in the RTL with ``scan_out`` tied to 0, and the
+chains are stitched after placement.
+
+.. list-table:: ``rmi_frontend``
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chains 0 to 3 of the top
+   * - ``opd_valid``, ``opd_data``
+     - in
+     - 1, 512
+     - Top pins, straight through the top
+   * - ``opd_ready``
+     - out
+     - 1
+     - Register output
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_arg``, ``cmd_tag``
+     - in
+     - 1, 2, 16, 6
+     - Top pins
+   * - ``cmd_ready``
+     - out
+     - 1
+     - Register output
+   * - ``res_valid``, ``res_tag``, ``res_data``
+     - out
+     - 1, 6, 512
+     - Result port registers
+   * - ``wr_valid``
+     - out
+     - 8
+     - Bit i is set when write lane i carries a word
+   * - ``wr_addr``
+     - out
+     - 96
+     - Lane i's word address at [12i+11:12i]
+   * - ``wr_data``
+     - out
+     - 512
+     - Lane i's word at [64i+63:64i], LLR k of the word at [64i+8k+7:64i+8k]
+   * - ``wr_mask``
+     - out
+     - 64
+     - Lane i's mask at [8i+7:8i], bit k set when LLR k is written
+   * - ``wr_clear``
+     - out
+     - 1
+     - Pulses at a START with clear to reset every written bit, registered
+       with the lanes and ordered before them
+   * - ``fill_start``, ``fill_end``, ``fill_value``
+     - out
+     - 15, 16, 8
+     - The active set's filler range (``fill_end`` = start + length,
+       exclusive) and filler value
+   * - ``rd_valid``, ``rd_addr``, ``rd_tag``
+     - out
+     - 1, 12, 6
+     - READ request with word address w
+   * - ``rdx_valid``, ``rdx_tag``, ``rdx_data``
+     - in
+     - 1, 6, 512
+     - READ result from the top's read crossbar, in lane order
+   * - ``cfg_load``
+     - in
+     - 1
+     - Pulses for one cycle when the ``cfg_*`` inputs hold a newly committed
+       set, which the top keeps stable
+   * - ``cfg_e``, ``cfg_qm``, ``cfg_k0``, ``cfg_ncb``
+     - in
+     - 20, 4, 15, 16
+     - Committed set
+   * - ``cfg_fstart``, ``cfg_flen``, ``cfg_fvalue``
+     - in
+     - 15, 16, 8
+     - Committed set
+   * - ``cfg_done``
+     - out
+     - 1
+     - Pulses for one cycle when the set has been taken as the pending set
+   * - ``st_busy``
+     - out
+     - 1
+     - A block is open, or a write word is queued, carried or in flight
+   * - ``st_err_cmd``
+     - out
+     - 1
+     - Set by an illegal command and held until the next START
+   * - ``st_err_cfg``
+     - out
+     - 1
+     - Set when the last START was rejected, until the next START
+   * - ``st_start``
+     - out
+     - 1
+     - One-cycle pulse at each accepted START, which clears the top's
+       saturation counter
+   * - ``st_llrs``, ``st_beats``, ``st_stalls``, ``st_conflicts``
+     - out
+     - 32 each
+     - Counters since the last START
+
+.. list-table:: ``rmi_slice``
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chains 4 + 4s to 7 + 4s of the top
+   * - ``slice_id``
+     - in
+     - 2
+     - Tied to the slice's number s in the top, because hardened blocks take no
+       parameter overrides
+   * - ``lane_valid``
+     - in
+     - 8
+     - Bit i is set when lane i carries a word of this slice
+   * - ``lane_addr``
+     - in
+     - 80
+     - Lane i's w[11:2] at [10i+9:10i]
+   * - ``lane_data``
+     - in
+     - 512
+     - As ``wr_data``
+   * - ``lane_mask``
+     - in
+     - 64
+     - As ``wr_mask``
+   * - ``clear``
+     - in
+     - 1
+     - As ``wr_clear``
+   * - ``fill_start``, ``fill_end``, ``fill_value``
+     - in
+     - 15, 16, 8
+     - As the front end's outputs
+   * - ``rd_valid``, ``rd_addr``
+     - in
+     - 1, 12
+     - READ of words w to w+7 (modulo 4,096), of which the slice returns its two
+   * - ``rdo_valid``
+     - out
+     - 1
+     - READ result present
+   * - ``rdo_data``
+     - out
+     - 128
+     - [63:0] is the slice's first word at or after w, w' = w + ((s - w[1:0])
+       mod 4), and [127:64] is word w'+4 (modulo 4,096). LLR k of each word is
+       at its bits [8k+7:8k].
+   * - ``sat_count``
+     - out
+     - 7
+     - Number of LLR additions that saturated in this cycle

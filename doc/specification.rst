@@ -1,0 +1,639 @@
+Taormina-RMI specification
+==========================
+
+Taormina-RMI is the LLR de-rate-matching and deinterleaving slot of a vector
+DSP core in a 5G modem. It takes operand beats of 64 signed 8-bit LLRs from the
+core's vector register file, inverts the NR bit interleaver (3GPP TS 38.212,
+section 5.4.2.2), places each LLR at its position in the circular buffer of one
+LDPC code block after bit selection (3GPP TS 38.212, section 5.4.2.1), and
+combines it into a soft buffer of 32,768 LLRs by saturating addition. A READ
+command returns 64 LLRs of the buffer. Configuration and status are carried on
+APB4 (AMBA APB Protocol Specification). The ports, commands, registers and the
+outcome of every collision are specified in the Taormina-RMI interface
+specification. This document describes how the design meets them.
+
+The design is closed in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) for the A0
+stepping. B0 is a hold and transition ECO on A0's routed layout. The slot must
+reach 64 LLRs per cycle when the writes of a beat fall in distinct banks and
+sustain at least 56 over the testbench's mixed workload. It returns a READ
+result 7 cycles after the command, and the core's scoreboard allows 8.
+
+Levels and names
+----------------
+
+The design is hierarchical. The two partitions are hardened once each and
+instantiated without parameter overrides, so their sizes come from the package
+``rmi_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 10 14
+
+   * - Level
+     - Contents
+     - Placed
+     - Cells (estimate)
+   * - ``rmi_slice``
+     - Eight banks, each one SRAM with its read-modify-write pipeline, and the
+       slice's share of the read path
+     - 4 times
+     - 19,000
+   * - ``rmi_frontend``
+     - Port registers, deinterleaver, row address generators, packers,
+       request queues, bank arbiter, command decoding, the pending and active
+       parameter sets, and the status counters
+     - once
+     - 23,000
+   * - ``rmi_top``
+     - Write and read crossbars, APB registers and clock-domain crossings,
+       reset synchronizers and clock distribution, and the five partitions
+     - once
+     - 12,000 of its own
+
+The SRAM sits behind the wrapper ``rmi_sram``, clock gates behind
+``rmi_clock_gate``, data synchronizers behind ``rmi_sync`` and reset
+synchronizers behind ``rmi_reset_sync``. The clocks are ``clk`` (core,
+1.0 GHz) and ``pclk`` (APB, 100 MHz, asynchronous to ``clk``). Every SDC names
+its clocks after these ports. The modes are ``func`` and ``shift``.
+
+Buffer organisation
+-------------------
+
+The buffer holds 32,768 LLRs as 4,096 words of eight LLRs. Position p (15 bits)
+lies in word w = p[14:3] at lane p[2:0]. The words are spread over four slices
+of eight banks, and each bank is one SRAM of 128 rows of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Field of word w
+     - Bits
+     - Function in ``rmi_pkg``
+   * - Slice
+     - w[1:0]
+     - ``slice_of(w)``
+   * - Row
+     - w[11:5]
+     - ``row_of(w)``
+   * - Bank within the slice
+     - w[4:2] XOR swz(w[11:5])
+     - ``bank_of(w)``
+
+A READ of word w covers words w to w+7 (modulo 4,096). These are two words in
+each slice, w' and w'+4, where w' is the slice's first word at or after w. For a
+READ to take one cycle, the two words must lie in different banks of their
+slice. Their values of w[4:2] differ by one. Without a carry into the row they
+are different banks whatever the swizzle. With a carry, w'[4:2] is 7 and lies in
+row r while w'+4 has w[4:2] = 0 and lies in row r+1 (modulo 128), and the two
+banks 7 XOR swz(r) and swz(r+1) are equal exactly when swz(r) XOR swz(r+1) = 7.
+The swizzle must therefore never give 7 between consecutive rows, including the
+wrap from row 127 to row 0.
+
+The swizzle is the Gray code of r[2:0], swz(r) = r[2:0] XOR (r[2:0] >> 1).
+Consecutive Gray codes differ in one bit, so swz(r) XOR swz(r+1) is 1, 2 or 4,
+and never 7.
+The 3-bit Gray code is cyclic, so this also holds from r[2:0] = 7 to 0 and
+across the buffer's wrap. The plain choice swz(r) = r[2:0] fails from row 3 to
+row 4 and from row 7 to row 8 (a READ of word 124 puts words 124 and 128 in
+bank 4 of slice 0). The cycle model checks ``bank_of`` over all 4,096 READ
+addresses, and its result is given in the section on throughput.
+
+Front end
+---------
+
+The front end turns operand beats into masked word writes. Its stages, in
+pipeline order, are:
+
+1. Port registers for the command, operand and result ports, placed under their
+   pins. A skid register behind the operand port register lets ``opd_ready`` be
+   a register output.
+2. The deinterleaver. F index n belongs to row n mod Qm and column n div Qm, so
+   each beat splits into Qm runs of consecutive e indices (10 or 11 LLRs each at
+   Qm = 6).
+3. The row address generators. Each row keeps its position in the compressed
+   index space defined in the Taormina-RMI interface specification (section
+   "Buffer mapping"), starting at q0 + row x E/Qm, and advances with the wrap
+   at the non-filler count and the skip over the filler range. A run that
+   crosses the wrap or the filler range is split.
+4. The packers. Each run is rotated to word alignment and merged with its row's
+   carried partial word, so that complete words leave with an 8-bit lane mask.
+   A carried partial word is written out in any cycle in which no beat is
+   accepted, so a word can take two masked writes.
+5. The request queues. Eight queues each hold ``QUEUE_DEPTH`` word requests
+   (word address, eight LLRs, mask). A beat's complete words are dealt to the
+   queues, least occupied first, and a queue takes up to two words a cycle. No
+   row is tied to a queue, because at Qm = 6 a beat gives 6 to 12 words and
+   rows tied to queues would cap the rate at 48 LLRs per cycle.
+6. The bank arbiter. It grants at most one word per bank per cycle among the
+   eight queue heads, with rotating priority, and registers the granted words
+   on the eight write lanes (valid, word address, data, mask).
+
+The stages from the operand port register to the queues advance together on one
+enable. The front end holds a beat when the queues cannot take all of its
+words, so the queues absorb bank conflicts only. Commands are decoded after the
+command port register. START copies the pending parameter set to the active set
+and checks it, and READ is sent to the slices on the read request lines. The
+front end also holds the pending and active sets, the status counters and the
+logic behind ``cmd_ready`` and ``opd_ready``.
+
+Crossbars
+---------
+
+The write crossbar in the top carries the eight write lanes to the four slices.
+Each slice sees all eight lanes but only the lanes whose word address has its
+own slice number in w[1:0] are valid at its inputs. The crossbar has one
+register stage, placed at the head of the central column.
+
+The read crossbar turns the slices' two words each into lane order. Result word
+k (k = 0 to 7) is word w+k, which is the first or the second word of slice
+(w+k)[1:0], and the crossbar is a rotation by w[2:0] of 64-bit words. It also
+has one register stage in the column.
+
+Slices
+------
+
+Each bank selects the write lane that carries its word, reads the row, combines
+and writes it back. At most one word per bank arrives in a cycle, because the
+arbiter grants at most one. The combine is a saturating add in every masked
+lane, new = sat8(old + LLR), clamped to -128 and +127. It runs in one cycle from
+registered read data, with its forwarding compare and mux, so back-to-back
+repeats to one word never stall.
+
+The SRAM returns the old word when a row is read and written at the same edge. A
+write at edge t is therefore missed by reads sampled at t-1 and t. Each bank
+keeps the words written at its last two edges, with row and lane mask, in two
+forward registers, and the combine takes in each lane the newer matching
+forwarded value ahead of the read data and ahead of the clear pattern.
+
+Clearing is lazy, because a sweep of 128 rows on every new code block would cost
+more than the whole throughput margin (a block of 396 beats would then sustain
+48.4 LLRs per cycle at best). Each bank keeps one written bit per row, 128
+flip-flops, which is one bit per word of the buffer. A START with clear resets
+all of them in one cycle. A combine into an unwritten row uses the clear pattern
+of the active set in place of the read data, writes all eight lanes and sets the
+bit. A READ of an unwritten row returns the pattern. The pattern and the written
+bit are defined in the Taormina-RMI interface specification, section "Buffer
+mapping".
+
+A READ reads two banks of each slice through their read ports and returns the
+slice's two words in its output register. The front end never lets a READ's
+read meet a read-modify-write read in the same bank, and the slice asserts this.
+Each slice reports the number of saturating additions in each cycle, and the top
+counts them for the status registers.
+
+Pipeline timing
+---------------
+
+Every partition port except clock, reset and test is registered inside the
+partition. The edges below count from the edge at which the arbiter registers a
+word (g) or at which a READ is accepted (a).
+
+.. list-table:: Write path
+   :header-rows: 1
+   :widths: 12 48 20
+
+   * - Edge
+     - Register or event
+     - Level
+   * - g
+     - Write-lane register
+     - front end
+   * - g+1
+     - Write crossbar register
+     - top
+   * - g+2
+     - Lane input register
+     - slice
+   * - g+3
+     - SRAM read of the row (address from the selected lane), request register
+     - slice
+   * - g+4
+     - Read-data register
+     - slice
+   * - g+5
+     - SRAM write of the combined word, forward register
+     - slice
+
+.. list-table:: READ path
+   :header-rows: 1
+   :widths: 12 48 20
+
+   * - Edge
+     - Register or event
+     - Level
+   * - a
+     - Command port register (READ accepted)
+     - front end
+   * - a+1
+     - Read request register
+     - front end
+   * - a+2
+     - Read request register
+     - top
+   * - a+3
+     - Read input register
+     - slice
+   * - a+4
+     - SRAM read of two banks
+     - slice
+   * - a+5
+     - Slice output register
+     - slice
+   * - a+6
+     - Read crossbar register
+     - top
+   * - a+7
+     - Result register, ``res_valid`` high in the following cycle
+     - front end
+
+The READ latency is therefore 7 cycles against the limit of 8. A START or READ
+is accepted only when no write word is queued, carried or in flight, so every
+write that a READ must see has reached its SRAM before the READ's read at a+4.
+The same rule costs throughput between blocks, because the next block's START
+waits until the last block's words have been written.
+
+Throughput
+----------
+
+Peak throughput is one beat, 64 LLRs, per cycle, reached when the words of every
+beat fall in distinct banks. Throughput is lost to bank conflicts that the
+queues cannot absorb, to partial words, to runs split at the wrap or the filler
+range, and to the drain of the write pipeline before each START. Sustained
+throughput is the accepted LLRs divided by the cycles from the first beat
+offered to the last beat accepted of each code block, START included, with a
+beat offered every cycle. The mixed workload covers every Qm, BG1 and BG2 lifting
+sizes, all four redundancy versions, code rates from repetition to 0.95, filler
+and HARQ combining.
+
+The queue depth is the area lever. It is planned at 3, and 2 to 4 are accepted.
+The sustained floor is 56 LLRs per cycle, and 52 at depth 2. The cycle model's
+figures and the testbench's measurements will be entered in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Required
+     - Cycle model
+     - Testbench
+   * - Sustained LLRs per cycle, depth 2
+     - at least 52
+     - to be measured
+     - to be measured
+   * - Sustained LLRs per cycle, depth 3
+     - at least 56
+     - to be measured
+     - to be measured
+   * - Sustained LLRs per cycle, depth 4
+     - at least 56
+     - to be measured
+     - to be measured
+   * - Peak LLRs per cycle (distinct banks)
+     - at least 64
+     - to be measured
+     - to be measured
+   * - READ latency in cycles
+     - at most 8
+     - 7 by construction
+     - to be measured
+   * - READ addresses that need more than one cycle in a slice (of 4,096)
+     - 0
+     - to be measured
+     - not applicable
+
+SRAM macro
+----------
+
+Each bank is one ``rmi_sram_1r1w_128x64`` with 128 words of 64 bits, a write
+port with a mask per LLR and a read port with synchronous read, both on
+``clk``. Its pins follow the style of the OpenRAM two-port memories. Port 0
+writes (``clk0``, ``csb0``, ``web0``, ``wmask0[7:0]``, ``addr0[6:0]``,
+``din0[63:0]``), and port 1 reads (``clk1``, ``csb1``, ``addr1[6:0]``,
+``dout1[63:0]``). Chip selects and write enable are active low.
+
+The PDK has no two-port memory, so the project generates the abstract views
+itself. The LEF is 22.6 x 21.6 um, which is the PDK's 1RW 128x64 abstract
+(16.72 x 21.6 um) widened by 1.35 for the 8T cell and the second decoder. All
+155 signal pins are on the edge that faces the logic, at a pitch of 0.096 um or
+less, so they take at most 14.9 um of the 21.6 um edge. Supplies are M4 stripes.
+The Liberty view is typical only, with an access time of 218 ps, setup and hold
+of 50 ps and a minimum period of 157 ps, as the PDK's 1RW abstract gives. There
+is no GDS, so sign-off treats the macro as a black box, and sign-off derates its
+typical-only view by 10%.
+
+Every figure that rests on this abstract is an estimate. This covers the slice
+and die outlines, the macro timing in every path into and out of an SRAM, the
+hold margin at the SRAM inputs, and the IR drop.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything except the APB registers and the ``pclk`` side of the
+crossings. ``pclk`` is asynchronous to it. The configuration set crosses to
+``clk`` as a held set qualified by a synchronized request, and status crosses
+back by a continuous request and acknowledge snapshot, so an APB read never
+waits on ``clk``. Every crossing path is bounded by a maximum delay of 1.0 ns.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronized in
+its own domain by a two-flop synchronizer that has no asynchronous path to any
+output. The core reset reaches the partitions as a synchronous active-low reset
+driven by a top register, because the PDK's scan flops have no asynchronous
+reset. Each reset is sequenced so that no port accepts a transfer while the
+logic behind it is in reset. The ready registers (``opd_ready``, ``cmd_ready``,
+``apb_pready``) are cleared first, and the logic behind them enters reset at
+least one cycle later. On release the logic leaves reset first, and ready rises
+at least one cycle after it. In the front end the ready registers take the
+partition's reset directly and all other logic takes a registered copy. What
+each reset does at the ports, and its minimum length, are given in the
+Taormina-RMI interface specification, section "Resets".
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are 0, ``clk`` runs at 1.0 GHz
+and ``pclk`` at 100 MHz. In mode ``shift``, both are 1 and both clocks run at
+100 MHz. Every flop except the synchronizer stages is a scan flop (SDFH, whose
+only output is inverted, so the chains invert). ``test_mode`` forces the clock
+gates on and bypasses the reset synchronizers. Each chain holds flops of one
+clock. Each partition brings out four chains as ports declared in its RTL, and
+the top adds four of its own, one of them on ``pclk``, for 24 in all. Clock
+gates sit on the bank pipelines, the front end's row lanes and the read path.
+
+Floorplan
+---------
+
+The top is about 295 x 228 um, an aspect ratio of 1.29. Every wide interface is
+on the north edge, and APB, clocks, resets and scan are on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Region
+     - Size (um)
+     - Placement
+   * - Front end
+     - 285 x 25
+     - Strip along the north edge, its north pins under the top's lane pins so
+       that each lane's port registers sit at the lane
+   * - Top band
+     - 20 high
+     - Below the strip, running east to west. APB, the clock crossings and the
+       reset synchronizers are at its west end near their pins.
+   * - Top column
+     - 30 wide
+     - Running south from the band through the middle of the die. It holds the
+       crossbar registers and their wiring.
+   * - Slices
+     - 125 x 84 each
+     - Two by two on either side of the column, all signal pins and the clock
+       pin on the edge that faces the column. The eastern slices are mirrored.
+
+The stack from north to south is 25 um of strip, 20 um of band and two slices of
+84 um, which leaves 15 um for the channel between the slice rows and the south
+margin. Across the die, two slices and the column take 280 um and leave 15 um
+for the west and east margins. Plain channels between partitions are at most
+12 um. Every slice sees all eight lanes, so the assignment of slice numbers to
+quadrants does not change any path length.
+
+In each slice the eight SRAMs stand in two rows of four, along the north and
+south edges, with their pins facing the central logic band, where each bank's
+pipeline sits beside its SRAM. Four SRAMs take 86 to 90 um of the slice's
+125 um, and the remainder, on the column side, holds the lane input and read
+output registers near the pin edge. The two rows take 43 to 45 um of the
+slice's 84 um and leave a central band of about 40 um less the halos.
+
+These sizes are first estimates. The outline is set from the first synthesis's
+cell area and the utilization targets, keeping 1.3:1. Each 1 um added to the
+slice height adds 2 um to the die height.
+
+The longest top wires run from the crossbar registers at the head of the column
+to the far corners of the southern slices and to the ends of the strip, about
+190 um in Manhattan distance. The column carries about 1,260 signals at its
+north end (about 690 write-lane bits down, 516 read bits up, and the read
+request, clear and filler lines). Its 30 um give about 1,900 vertical tracks on
+M3, M5 and M7 before power straps, so its width is set by global routing, not
+by cell area.
+The same holds for the band. The deinterleaver moves bits across the whole width
+of the strip, and if global routing overflows there, the strip is widened or the
+shuffle is given another stage.
+
+Clock tree
+----------
+
+The core clock enters on the west edge and runs in a trunk along the band to the
+head of the column. From there a balanced tree reaches the front end's clock
+pin, the four slices' clock pins and the top's own clusters, so that partition
+and top flops see the same arrival. Each partition builds its tree to a common
+insertion target that the top accounts for. Port budgets are counted from the
+mean clock arrival at the registers, so port registers are kept close to the
+mean. SRAM clock pins are clocked slightly early to protect their 50 ps hold.
+
+B0 may not change the tree's topology, so A0's tree is built from the start to
+meet both B0's maximum transition of 90 ps at the slow corner and sign-off's
+clock-pin slew limit of 60 ps at the typical corner. Wire slew does not shrink
+at the typical corner in ASAP7, so a tree built to 90 ps at SS gives about 60 to
+67 ps at TT, and the typical limit binds. The tree is built to about 55 ps at
+TT and 80 ps at SS.
+
+``pclk`` has its own small tree at the west end of the band, and it reaches no
+partition.
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. Every partition and every top region
+has M5 and M6 straps, and the M5 straps cross the SRAMs' M4 supply stripes. Each
+partition's M6 straps are its supply pins. M7 straps run over the whole die and
+are the top's supply pins (``VDD``, ``VSS``). Partitions route signals on M1 to
+M6, the top on M1 to M7.
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% in each partition
+and 1.5% at the top, because their drops add. At the typical 0.7 V, 1.5% is
+about 10 mV. Each SRAM is modeled at 1.5 mW, which is 12 mW in a slice and
+48 mW over the die. The IR-drop figures are estimates because they rest on this
+model.
+
+Timing budgets
+--------------
+
+At 1.0 GHz, 30 ps of setup uncertainty leaves 970 ps, and a 5% derate on the
+data path leaves about 920 ps between registers. The budgets below share this
+out across the partition boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Budget
+     - Owner
+   * - Partition input pin to first register (setup included)
+     - at most 250 ps
+     - partition
+   * - Last register to partition output pin (clock to output included)
+     - at most 250 ps
+     - partition
+   * - Wire between partitions, register to register
+     - at least 420 ps
+     - top
+   * - Operand, command and result ports, outside the slot
+     - 450 ps
+     - core
+   * - Operand, command and result ports, inside the slot
+     - about 490 ps
+     - front end and top
+   * - APB ports, outside, of a 10 ns period
+     - 5 ns
+     - APB master
+   * - Clock-domain crossing paths (maximum delay)
+     - 1.0 ns
+     - top
+
+The inside budget of the wide ports is 1,000 ps less 450 ps outside and 30 ps
+of uncertainty, derated by 5%. The front end takes at most 250 ps of it, so the
+short stretch of top wire between each lane pin and the front end's pin below
+it has ample time. In the slice, the path from the SRAM clock to the read-data
+register keeps about 680 ps after the SRAM's derated access time (240 ps), and
+the combine from the read-data register to the SRAM's derated setup (55 ps) has
+about 860 ps. The
+combine loop and the bank arbiter's grant loop are the tightest logic and are
+timed at placement from the first synthesis. Hold uncertainty is 5 ps in A0 and
+10 ps in B0. Synthesis maps to LVT first, and SLVT may take at most 35% of the
+cells.
+
+Pins
+----
+
+The north edge carries the operand, command and result ports with their
+handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Ports
+     - Pins
+   * - ``opd_data``, ``res_data``
+     - 1,024
+   * - ``opd_valid``, ``opd_ready``
+     - 2
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_op``, ``cmd_arg``, ``cmd_tag``
+     - 26
+   * - ``res_valid``, ``res_tag``
+     - 7
+   * - Total
+     - 1,059
+
+Spread over the 285 um of the strip, 1,059 pins need a pitch of at most 0.27 um
+(0.28 um over the whole 295 um edge). The pins are on M5, whose track pitch is
+0.048 um, at every fifth track (0.24 um), so the pin row spans about 254 um and
+starts about 20 um from the west corner. The west edge carries 142 pins (88 APB,
+4 clock and reset, 50 test) on 228 um, which needs no derivation.
+
+Each slice has 867 pins on its 84 um column edge, a pitch of 0.097 um, which
+is barely two M4 tracks per pin. The slices' pins are therefore spread over M4
+and M6 to leave the router room. The front end has about 1,500 pins on its
+285 um south edge, a pitch of about 0.19 um.
+
+Sizes and utilization
+---------------------
+
+Utilization is the standard-cell area (taps, clock tree and repair buffers
+included, fill and decap excluded) over the core area less the macros and their
+halos. The project's own script measures it, because sign-off's figure counts the
+macros. The targets are 52% in the slices and 50% in the front end. The top's
+regions are sized by routing.
+
+The estimates below take 0.3645 um2 for a scan flop (SDFHx1) and 0.09 um2 for
+any other cell, and a 1 um halo around each SRAM. All of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``rmi_slice``
+     - ``rmi_frontend``
+     - ``rmi_top`` own
+   * - Cells
+     - 19,000
+     - 23,000
+     - 12,000
+   * - Scan flops
+     - about 4,900
+     - about 4,400
+     - about 1,800
+   * - Cell area (um2)
+     - about 3,050
+     - about 3,280
+     - about 1,570
+   * - Outline (um2)
+     - 10,500
+     - 7,125
+     - band and column
+   * - Macros and halos (um2)
+     - 4,645
+     - none
+     - none
+   * - Cell area at the target (um2)
+     - 3,045 at 52%
+     - 3,560 at 50%
+     - not applicable
+
+The slice's scan flops are the lane input registers (about 660) and, in each
+bank, two request stages, the read-data register, two forward registers and 128
+written bits (about 510). At these figures the slice fills its allowance, so its
+outline is the one most likely to grow at the first synthesis. The front end
+keeps about 8% in hand. In total the design has about 111,000 cells (four
+slices at 19,000, the front end at 23,000 and the top at 12,000) and 32 SRAMs.
+
+Each queue entry holds 85 bits (word address, eight LLRs, mask and valid), so
+each step of queue depth adds or removes 680 scan flops, about 250 um2 or 8% of
+the front end's cell area. At depth 3 the queues hold about 2,040 of the front
+end's flops.
+
+The first synthesis's cell counts will be entered in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Estimate
+     - Sign-off limit
+     - First synthesis
+   * - ``rmi_slice``
+     - 19,000
+     - 38,000
+     - to be measured
+   * - ``rmi_frontend``
+     - 23,000
+     - 46,000
+     - to be measured
+   * - ``rmi_top`` own
+     - 12,000
+     - 24,000
+     - to be measured
+   * - Whole design
+     - 111,000
+     - not applicable
+     - to be measured
+
+ECO plan for B0
+---------------
+
+A0 tapes out at hold uncertainty 5 ps and maximum transition 120 ps. For B0 the
+hold uncertainty becomes 10 ps and the maximum transition 90 ps. B0 is a script
+on each level's routed A0 database, with the outline, macros, pins, power grid
+and clock tree topology frozen. It adds and resizes cells only, and it moves at
+most 2% of the placed cells of each partition (about 380 in a slice, 460 in the
+front end and 240 in the top). It must keep setup met and the SLVT share at or
+below 35%, and hold buffers may take at most 10% of the cell area. Each level is
+proved equivalent to A0's netlist.
+
+A0 is laid out for this. The clock tree already meets B0's transition limit, as
+described in the section on the clock tree. A0 is placed with reduced density
+beside the SRAM inputs and the port registers, where the hold paths are short
+and B0's hold buffers will go, so that they find room without moving cells.
+Hold into the 32 SRAMs is the main risk to the 10% limit, and the early SRAM
+clocks are the first remedy.
