@@ -1,0 +1,98 @@
+# gatesyn tools/synth.tcl TOP OUT_DIR SOURCES..
+lassign $argv top out
+set sources [lrange $argv 2 end]
+set root [file dirname [file dirname [file normalize [info script]]]]
+file mkdir $out
+set_thread_count 4
+
+# slow corner, LVT first and SLVT where timing needs it
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {SIMPLE INVBUF AO OA SEQ} {
+    read_liberty [glob $kit/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $root/macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64_tt.lib
+
+# the fractional sizes are barred as in the layout platform. DFFHQx4 and DFFLQx4 have no scan twin,
+# and scan flops come in only at scan insertion, which swaps each DFFHQN for its SDFH twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*}
+
+# registers stay as written, so that the sign-off RTL check can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# the behavioural latch gate is replaced by one integrated gate cell of the kit, which layout
+# treats as a clock gate; equivalence proves the two alike
+set sources [lsearch -all -inline -not -glob $sources */rmi_clock_gate.sv]
+lappend sources $root/tools/rmi_clock_gate.v
+
+# hardened partitions are black boxes at the top
+set boxes {}
+if {$top eq "rmi_top"} {
+  set boxes {-blackbox rmi_frontend -blackbox rmi_slice}
+}
+read_rtl -top $top {*}$boxes {*}$sources
+
+# constraints of mode func
+set ::env(SDC_MODE) func
+read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
+
+# port budgets count from the registers' mean clock arrival, so the estimate of the clock tree must not
+# shift them: a zero latency puts the ports and the registers on the same edge
+set_clock_latency 0 [all_clocks]
+
+synthesize -effort medium -stages $out/stages
+
+write_netlist $out/netlist.v
+write_register_record $out/registers.tsv
+file copy -force $root/constraints/$top.sdc $out/$top.sdc
+
+# reports
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_check_types > $out/electrical.txt
+report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
+
+# cell figures
+set figures [dict create cells 0 logic_cells 0 flops 0 latches 0 clock_gates 0 macros 0 slvt 0 area 0.0]
+foreach cell [get_cells *] {
+  set name [get_property $cell ref_name]
+  if {[get_property $cell is_macro] || ![string match *_ASAP7_75t_* $name]} {
+    dict incr figures macros
+    continue
+  }
+  dict incr figures cells
+  dict set figures area [expr {[dict get $figures area] + [get_property $cell area]}]
+  if {[string match *_SL $name]} {
+    dict incr figures slvt
+  }
+  if {[string match ICG* $name]} {
+    dict incr figures clock_gates
+  } elseif {[regexp {^(DFF|SDF)} $name]} {
+    dict incr figures flops
+  } elseif {[regexp {^(DHL|DLL)} $name]} {
+    dict incr figures latches
+  }
+  if {![get_property $cell is_buffer] && ![string match TIE* $name]} {
+    dict incr figures logic_cells
+  }
+}
+dict set figures slvt_share [format %.3f [expr {double([dict get $figures slvt]) / [dict get $figures cells]}]]
+dict set figures area [format %.1f [dict get $figures area]]
+dict set figures slack_ideal_ps [format %.1f [worst_slack -max]]
+
+# the layout estimate behind FLOW-040 is the figure to steer by
+set estimate [open $out/estimate.txt]
+set slacks [lmap {- slack} [regexp -all -inline {slack (-?[0-9.]+)} [read $estimate]] { set slack }]
+close $estimate
+dict set figures slack_estimate_ps [format %.1f [tcl::mathfunc::min {*}$slacks]]
+
+set summary [open $out/summary.txt w]
+dict for {name value} $figures {
+  puts $summary "$name $value"
+}
+close $summary
