@@ -1,0 +1,1223 @@
+    // START offered together with the block's beats, giving the cycles from
+    // the START offer to the last beat's acceptance
+    task measured_block(input code_set_t s, input bit clear, input int kind, output int cycles);
+      int unsigned offered;
+      align();
+      offered = cycle;
+      fork
+        begin
+          start_block(clear);
+          command_idle();
+        end
+        stream(beats_of(s), 0, kind);
+      join
+      cycles = int'(last_beat_edge - offered);
+    endtask
+
+    task check_counters(longint llrs, longint beats);
+      snapshot_wait();
+      apb_expect(REG_LLRS, 32'(llrs));
+      apb_expect(REG_BEATS, 32'(beats));
+    endtask
+
+    task check_stalls(int tolerance = 2);
+      logic [31:0] data;
+      apb_read(REG_STALLS, data);
+      if (int'(data) < stall_cycles - tolerance || int'(data) > stall_cycles + tolerance)
+        fail($sformatf("STALL_CYCLES %0d, the bench counted %0d", data, stall_cycles));
+    endtask
+
+    task beat_traffic();
+      int generation = traffic_generation;
+      traffic_threads++;
+      align();
+      pin_opd_valid = 1'b1;
+      pin_opd_data  = make_beat(LLR_SMALL);
+      put();
+      while (traffic_generation == generation) begin
+        tick();
+        if (opd_took) begin
+          pin_opd_data = make_beat(LLR_SMALL);
+          put();
+        end
+      end
+      beat_idle();
+      traffic_threads--;
+    endtask
+
+    task read_traffic();
+      int generation = traffic_generation;
+      traffic_threads++;
+      align();
+      pin_cmd_valid = 1'b1;
+      pin_cmd_op    = OP_READ;
+      pin_cmd_arg   = 16'(rand32() % WORDS);
+      pin_cmd_tag   = next_tag[5:0];
+      put();
+      next_tag++;
+      while (traffic_generation == generation) begin
+        tick();
+        if (cmd_took) begin
+          pin_cmd_arg = 16'(rand32() % WORDS);
+          pin_cmd_tag = next_tag[5:0];
+          put();
+          next_tag++;
+        end
+      end
+      command_idle();
+      traffic_threads--;
+    endtask
+
+    // a variable written twice in one task around a wait can lose its first
+    // store in Verilator, so the threads stop on a change of generation
+    task stop_traffic();
+      traffic_generation++;
+      while (traffic_threads > 0)
+        tick();
+    endtask
+
+    // a READ held on the command port across the reset must be taken at the
+    // first edge that shows cmd_ready high again
+    task check_first_command();
+      int waited = 0;
+      tick(2);
+      while (!cmd_ready_back && waited < 100) begin
+        tick();
+        waited++;
+      end
+      if (first_cmd_edge != first_ready_edge)
+        fail($sformatf("first command after reset taken at cycle %0d, cmd_ready rose at cycle %0d",
+                       first_cmd_edge, first_ready_edge));
+    endtask
+
+    function code_set_t workload_row(string line, output bit clear, output bit ok);
+      int bg, zc, kprime, rv, qm, e, k0, ncb, fstart, flen, fvalue, clear_field;
+      ok = $sscanf(line, "%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d",
+                   bg, zc, kprime, rv, qm, e, k0, ncb, fstart, flen, fvalue, clear_field) == 12;
+      clear = clear_field != 0;
+      return make_set(e, qm, k0, ncb, fstart, flen, fvalue);
+    endfunction
+
+    // mixed workload: a beat every cycle, START at the first cycle allowed and
+    // the whole buffer read from the first cycle after each block's last beat
+    task test_workload();
+      code_set_t sets[$];
+      bit        clears[$];
+      int        file;
+      string     line;
+      code_set_t row;
+      bit        clear;
+      bit        ok;
+      int        committed = 0;
+      int        started = 0;
+      longint    llrs = 0;
+      longint    cycles = 0;
+      real       sustained;
+      code_set_t last;
+
+      file = $fopen("tests/cases/workload.csv", "r");
+      if (file == 0) begin
+        fail("cannot open tests/cases/workload.csv");
+        return;
+      end
+      while (!$feof(file)) begin
+        if ($fgets(line, file) == 0)
+          break;
+        if (line.len() == 0 || line[0] == "#")
+          continue;
+        row = workload_row(line, clear, ok);
+        if (!ok)
+          continue;
+        if (!set_legal(row))
+          fail($sformatf("workload row is not a legal set: %s", set_text(row)));
+        sets.push_back(row);
+        clears.push_back(clear);
+      end
+      $fclose(file);
+      if (sets.size() == 0) begin
+        fail("workload list is empty");
+        return;
+      end
+      note($sformatf("workload of %0d blocks", sets.size()));
+
+      power_up(0);
+      commit(sets[0]);
+      committed = 1;
+      figure("activity_from_ns", $sformatf("%0.0f", $realtime));
+
+      fork
+        // operands
+        begin
+          bit taken;
+          foreach (sets[i]) begin
+            for (int number = 0; number < beats_of(sets[i]); number++) begin
+              beat(make_beat(LLR_SMALL), taken, 20000);
+              if (!taken) begin
+                fail($sformatf("workload block %0d beat %0d not accepted", i, number));
+                break;
+              end
+            end
+          end
+          beat_idle();
+        end
+
+        // commands
+        begin
+          foreach (sets[i]) begin
+            int unsigned offered;
+            while (committed <= i)
+              tick();
+            align();
+            offered = cycle;
+            start_block(clears[i]);
+            started = i + 1;
+            command_idle();
+            while (blocks_done <= i)
+              tick();
+            cycles += last_beat_edge - offered;
+            llrs += sets[i].e;
+            read_buffer(sets[i]);
+          end
+        end
+
+        // next set committed while the current block streams
+        begin
+          for (int i = 1; i < sets.size(); i++) begin
+            while (started < i)
+              ptick();
+            commit(sets[i]);
+            committed = i + 1;
+          end
+        end
+      join
+      wait_reads();
+      figure("activity_to_ns", $sformatf("%0.0f", $realtime));
+
+      sustained = real'(llrs) / real'(cycles);
+      figure("sustained_llrs_per_cycle", $sformatf("%0.2f", sustained));
+      if (sustained < 56.0)
+        fail($sformatf("sustained %0.2f LLRs per cycle, below 56", sustained));
+      if (max_latency > LATENCY_LIMIT)
+        fail($sformatf("read latency %0d cycles, above %0d", max_latency, LATENCY_LIMIT));
+
+      // last block's status and counters
+      last = sets[sets.size() - 1];
+      check_counters(last.e, beats_of(last));
+      expect_status(0, 0, 0);
+      check_stalls();
+      begin
+        logic [31:0] conflicts;
+        apb_read(REG_CONFLICTS, conflicts);
+        note($sformatf("last block: %0d stall cycles, %0d conflict cycles", stall_cycles, conflicts));
+        if (conflicts > 32'(block_end_edge[model.starts] - start_edge + 64))
+          fail($sformatf("CONFLICT_CYCLES %0d exceeds the block's length", conflicts));
+      end
+    endtask
+
+    task test_peak();
+      code_set_t s;
+      code_set_t aligned6;
+      int best = 0;
+      int first = 0;
+      int cycles;
+      real rate;
+      logic [31:0] conflicts;
+
+      power_up(0);
+      s = make_set(32768, 1, 0, 32768, 0, 0, 0);
+      commit(s);
+      peak_edges.delete();
+      peak_on = 1;
+      measured_block(s, 1, LLR_FULL, cycles);
+      peak_on = 0;
+      for (int i = 0; i < peak_edges.size(); i++) begin
+        while (peak_edges[i] - peak_edges[first] >= 128)
+          first++;
+        if (i - first + 1 > best)
+          best = i - first + 1;
+      end
+      rate = real'(best * 64) / 128.0;
+      figure("peak_llrs_per_cycle", $sformatf("%0.2f", rate));
+      if (rate < 64.0)
+        fail($sformatf("peak %0.2f LLRs per cycle, below 64", rate));
+      note($sformatf("Qm 1 block of 512 beats in %0d cycles", cycles));
+      snapshot_wait();
+      apb_read(REG_CONFLICTS, conflicts);
+      if (conflicts != 0)
+        fail($sformatf("CONFLICT_CYCLES %0d for writes to distinct banks", conflicts));
+      expect_status(0, 0, 0);
+      read_buffer(s);
+      wait_reads();
+
+      // Qm 6 with word-aligned rows
+      aligned6 = make_set(6 * 8 * 150, 6, 0, 7200, 0, 0, 0);
+      commit(aligned6);
+      measured_block(aligned6, 1, LLR_SMALL, cycles);
+      rate = real'(aligned6.e) / real'(cycles);
+      note($sformatf("Qm 6 aligned rows: %0.2f LLRs per cycle", rate));
+      if (rate < 56.0)
+        fail($sformatf("Qm 6 aligned rows reach %0.2f LLRs per cycle, below 56", rate));
+      read_buffer(aligned6);
+      wait_reads();
+    endtask
+
+    task test_directed();
+      code_set_t full;
+      code_set_t filler;
+      code_set_t harq;
+      code_set_t aligned6;
+      code_set_t unaligned6;
+      code_set_t repeat6;
+      code_set_t midword;
+      code_set_t cut;
+      code_set_t plain;
+      code_set_t first;
+      code_set_t second;
+      code_set_t lasts[3];
+      int cycles;
+      int done_before;
+      real rate;
+      bit taken;
+
+      power_up(0);
+      lasts[0] = make_set(640, 1, 0, 1000, 0, 0, 0);
+      lasts[1] = make_set(1300, 2, 37, 2000, 900, 30, 8'h44);
+      lasts[2] = make_set(1000, 8, 0, 1200, 0, 0, 0);
+
+      // every 32-word boundary and the wrap, over a fully written buffer
+      full = make_set(32768, 1, 0, 32768, 0, 0, 0);
+      commit(full);
+      run_block(full, 1, 0, LLR_POSITION, 0);
+      for (int boundary = 0; boundary < WORDS; boundary += 32)
+        for (int back = 7; back >= 1; back--)
+          read((boundary - back + WORDS) % WORDS);
+      for (int word = 4088; word < WORDS; word++)
+        read(word);
+      read(0);
+      command_idle();
+      wait_reads();
+      note("DR-3 boundary and wrap READs done");
+
+      // READ right after START with clear, filler never written, HARQ without clear
+      filler = make_set(2400, 2, 96, 3000, 1000, 100, 8'h7F);
+      commit(filler);
+      start_block(1);
+      read(124);
+      read(125);
+      read(0);
+      read(380);
+      command_idle();
+      stream(beats_of(filler), 10, LLR_SMALL);
+      read_buffer(filler);
+      read_range(375, 64);
+      wait_reads();
+      run_block(filler, 0, 0, LLR_EXTREME);
+      harq = filler;
+      harq.fvalue = 8'hFB;
+      commit(harq);
+      run_block(harq, 0, 20, LLR_SMALL);
+      note("DR-2 clear, filler and HARQ done");
+
+      // Qm 6 with aligned, unaligned and repeated rows
+      aligned6 = make_set(6 * 8 * 100, 6, 0, 4800, 0, 0, 0);
+      commit(aligned6);
+      measured_block(aligned6, 1, LLR_SMALL, cycles);
+      rate = real'(aligned6.e) / real'(cycles);
+      note($sformatf("Qm 6 aligned rows: %0.2f LLRs per cycle", rate));
+      // rows tied to lanes would cap this at 48
+      if (rate <= 48.0)
+        fail($sformatf("Qm 6 aligned rows reach %0.2f LLRs per cycle, no more than 48", rate));
+      read_buffer(aligned6);
+      wait_reads();
+      unaligned6 = make_set(6 * 1003, 6, 13, 9000, 2000, 200, 8'hFD);
+      commit(unaligned6);
+      run_block(unaligned6, 1, 0, LLR_SMALL);
+      repeat6 = make_set(6 * 8 * 300, 6, 800, 9600, 0, 0, 0);
+      commit(repeat6);
+      measured_block(repeat6, 1, LLR_SMALL, cycles);
+      note($sformatf("Qm 6 aligned rows with repetition: %0.2f LLRs per cycle", real'(repeat6.e) / real'(cycles)));
+      read_buffer(repeat6);
+      wait_reads();
+      note("DR-6 and DR-7 Qm 6 rows done");
+
+      // READ of the last beat's own words at the first cycle allowed
+      foreach (lasts[i]) begin
+        int words[$];
+        commit(lasts[i]);
+        start_block(1);
+        command_idle();
+        stream(beats_of(lasts[i]), 0, LLR_FULL);
+        for (int n = int'(lasts[i].e) - 1; n >= (beats_of(lasts[i]) - 1) * 64; n -= 7)
+          words.push_back(position_of(lasts[i], n) / 8);
+        foreach (words[w])
+          read(words[w]);
+        command_idle();
+        read_buffer(lasts[i]);
+        wait_reads();
+      end
+      note("DR-1 READ after the last beat done");
+
+      // block ending mid-word, READ offered with the last beat, then START
+      midword = make_set(1000, 8, 0, 1200, 0, 0, 0);
+      commit(midword);
+      start_block(1);
+      command_idle();
+      stream(beats_of(midword) - 1, 0, LLR_SMALL);
+      fork
+        beat(make_beat(LLR_SMALL), taken);
+        begin
+          read(15);
+          read(120);
+          read(0);
+        end
+      join
+      start_block(0);
+      command_idle();
+      if (!taken)
+        fail("last beat of the mid-word block not accepted");
+      beat_idle();
+      read_buffer(midword);
+      wait_reads();
+
+      // carried words written out when no beat is offered
+      start_block(1);
+      command_idle();
+      stream(5, 0, LLR_SMALL);
+      wait_cmd_ready(64);
+      read_buffer(midword);
+      wait_reads();
+      stream(beats_of(midword) - 5, 0, LLR_SMALL, 5);
+      read_buffer(midword);
+      wait_reads();
+
+      // block cut short, READ, then START of the next block over it
+      cut = make_set(3000, 4, 17, 4000, 500, 40, 8'h09);
+      commit(cut);
+      start_block(1);
+      command_idle();
+      stream(20, 0, LLR_SMALL);
+      read(60);
+      start_block(0);
+      command_idle();
+      stream(beats_of(cut), 0, LLR_SMALL);
+      read_buffer(cut);
+      wait_reads();
+      note("DR-8 mid-word, flush and cut-short blocks done");
+
+      // command and beat at the same edge: the command comes first
+      plain = make_set(6400, 2, 0, 8000, 0, 0, 0);
+      commit(plain);
+      start_block(1);
+      command_idle();
+      stream(10, 0, LLR_SMALL);
+      wait_cmd_ready();
+      fork
+        beat(make_beat(LLR_FULL), taken);
+        read(40);
+      join
+      command_idle();
+      beat_idle();
+      if (last_cmd_edge != last_beat_edge)
+        fail("READ and beat were not taken at the same edge");
+      wait_cmd_ready();
+      fork
+        beat(make_beat(LLR_FULL), taken);
+        start_block(0);
+      join
+      command_idle();
+      beat_idle();
+      if (last_cmd_edge != last_beat_edge)
+        fail("START and beat were not taken at the same edge");
+      stream(beats_of(plain) - 1, 0, LLR_SMALL, 1);
+      read_buffer(plain);
+      wait_reads();
+      note("same-edge command and beat done");
+
+      // illegal commands 0 and 3
+      start_block(0);
+      command_idle();
+      stream(5, 0, LLR_SMALL);
+      command(2'd0, 16'hFFFF);
+      read(0);
+      command(2'd3, 16'h0001);
+      read(8);
+      command_idle();
+      snapshot_wait();
+      expect_status(1, 1, 0);
+      stream(beats_of(plain) - 5, 0, LLR_SMALL, 5);
+      snapshot_wait();
+      expect_status(0, 1, 0);
+      start_block(0);
+      command_idle();
+      snapshot_wait();
+      expect_status(1, 0, 0);
+      stream(beats_of(plain), 0, LLR_SMALL);
+      read_buffer(plain);
+      wait_reads();
+      note("illegal commands done");
+
+      // beats of the next block offered before its START are held
+      first = make_set(2048, 4, 0, 2048, 0, 0, 0);
+      second = make_set(1024, 2, 100, 3000, 1500, 64, 8'h40);
+      commit(first);
+      start_block(1);
+      command_idle();
+      done_before = blocks_done;
+      fork
+        begin
+          stream(beats_of(first), 0, LLR_SMALL);
+          beat(make_beat(LLR_SMALL), taken, 20000);
+          if (!taken)
+            fail("first beat of the next block not accepted after its START");
+          stream(beats_of(second) - 1, 0, LLR_SMALL, 1);
+        end
+        begin
+          while (blocks_done == done_before)
+            tick();
+          read_buffer(first);
+          commit(second);
+          start_block(1);
+          command_idle();
+        end
+      join
+      read_buffer(second);
+      wait_reads();
+      note("beats held before START done");
+
+      // next block's set committed while the current block streams and is read
+      first = make_set(4800, 4, 40, 4000, 1000, 100, 8'h7F);
+      second = make_set(4000, 2, 0, 5000, 3000, 100, 8'h55);
+      commit(first);
+      start_block(1);
+      command_idle();
+      fork
+        stream(beats_of(first), 30, LLR_SMALL);
+        commit(second);
+      join
+      read_buffer(first);
+      read(126);
+      command_idle();
+      wait_reads();
+      start_block(1);
+      read(126);
+      command_idle();
+      stream(beats_of(second), 0, LLR_SMALL);
+      read_buffer(second);
+      wait_reads();
+      note("pending and active sets done");
+    endtask
+
+    function code_set_t broken_set(code_set_t base, int field);
+      code_set_t s = base;
+      case (field)
+        0:  s.qm = 4'd0;
+        1:  s.qm = 4'd3;
+        2:  s.qm = 4'd5;
+        3:  s.qm = 4'd7;
+        4:  s.qm = 4'd9;
+        5:  s.qm = 4'd15;
+        6:  s.e = 20'd0;
+        7:  begin s.qm = 4'd4; s.e = 20'd642; end
+        8:  s.ncb = 16'd0;
+        9:  s.ncb = 16'd32769;
+        10: s.ncb = 16'hFFFF;
+        11: s.k0 = 15'(base.ncb);
+        12: s.k0 = 15'h7FFF;
+        13: begin s.fstart = 15'(int'(base.ncb) - 50); s.flen = 16'd51; end
+        14: begin s.fstart = 15'd0; s.flen = base.ncb; end
+        default: begin s.ncb = 16'd1; s.k0 = 15'd0; s.fstart = 15'd0; s.flen = 16'd1; end
+      endcase
+      return s;
+    endfunction
+
+    task test_config();
+      code_set_t base;
+      code_set_t bad;
+      code_set_t first;
+      code_set_t second;
+      code_set_t current;
+      int unsigned pclk_edge;
+      int took_next = 0;
+
+      power_up(0);
+      base = make_set(640, 2, 3, 2000, 300, 50, 8'h33);
+      commit(base);
+      run_block(base, 1, 0, LLR_SMALL);
+
+      // each illegal field, then the beats of the rejected block are dropped
+      for (int field = 0; field < 16; field++) begin
+        bad = broken_set(base, field);
+        if (set_legal(bad))
+          fail($sformatf("bench fault: set %0d is legal", field));
+        commit(bad);
+        start_block(1);
+        command_idle();
+        stream(beats_of(bad), field % 3 * 20, LLR_FULL);
+        expect_no_beat(24);
+        read_range(0, 96);
+        wait_reads();
+        snapshot_wait();
+        expect_status(0, 0, 1);
+      end
+      commit(base);
+      start_block(0);
+      command_idle();
+      snapshot_wait();
+      expect_status(1, 0, 0);
+      stream(beats_of(base), 0, LLR_SMALL);
+      read_buffer(base);
+      wait_reads();
+      note("DR-10 illegal fields done");
+
+      // START while the commit is still in the synchronizer takes the previous set
+      first = set_a();
+      second = set_b();
+      commit(first);
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        if (cfg_regs[addr[4:2]] !== set_field(second, addr))
+          apb_write(addr, set_field(second, addr));
+      fork
+        begin
+          apb_write(REG_CTRL, 32'h1);
+          held = second;
+          held_valid = 1;
+        end
+        begin
+          while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == REG_CTRL))
+            tick();
+          @(posedge pclk);
+          pclk_edge = cycle;
+          #(0.013);
+          pin_cmd_valid = 1'b1;
+          pin_cmd_op    = OP_START;
+          pin_cmd_arg   = 16'h0001;
+          pin_cmd_tag   = next_tag[5:0];
+          put();
+          next_tag++;
+          tick();
+          if (!cmd_took)
+            fail("START not taken at the first clk edge after the COMMIT write");
+          command_idle();
+          if (last_cmd_edge != pclk_edge + 1)
+            fail($sformatf("START taken at cycle %0d, expected %0d", last_cmd_edge, pclk_edge + 1));
+        end
+      join
+      stream(beats_of(first), 0, LLR_SMALL);
+      expect_no_beat(20);
+      read_buffer(first);
+      read_buffer(second);
+      wait_reads();
+      apb_wait_commit();
+      run_block(second, 1, 0, LLR_SMALL);
+      note("DR-11 START before COMMIT clears done");
+
+      // START swept over a commit transfer: either set, never a mix of the two
+      current = second;
+      for (int offset = 0; offset < 60; offset++) begin
+        code_set_t next = (current == set_b()) ? set_c() : set_b();
+        code_set_t candidates[$];
+        int found;
+        for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+          if (cfg_regs[addr[4:2]] !== set_field(next, addr))
+            apb_write(addr, set_field(next, addr));
+        fork
+          begin
+            apb_write(REG_CTRL, 32'h1);
+            held = next;
+            held_valid = 1;
+          end
+          begin
+            while (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == REG_CTRL))
+              tick();
+            @(posedge pclk);
+            tick(offset);
+            candidates = '{current, next};
+            probe_start(candidates, found);
+          end
+        join
+        if (found == 1)
+          took_next++;
+        apb_wait_commit();
+        finish_probed_block(candidates[found]);
+        current = next;
+      end
+      note($sformatf("START swept over a commit transfer done, new set taken %0d of 60 times", took_next));
+
+      // core reset between commit and START
+      commit(first);
+      fork
+        core_reset(200.0);
+        begin
+          ptick(4);
+          apb_expect(REG_CTRL, 32'h1);
+          apb_expect(REG_STATUS, 32'h8, 32'h8);
+        end
+      join
+      // software that skips the COMMIT poll gets the reset set, which fails the check
+      start_block(1);
+      command_idle();
+      if (first_cmd_edge != first_ready_edge)
+        fail("START was not taken at the first cycle after the core reset");
+      expect_no_beat(20);
+      read_range(0, 64);
+      wait_reads();
+      apb_wait_commit();
+      snapshot_wait();
+      expect_status(0, 0, 1);
+      run_block(first, 1, 0, LLR_SMALL);
+      snapshot_wait();
+      expect_status(0, 0, 0);
+      note("DR-10 core reset between commit and START done");
+    endtask
+
+    task test_apb();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [3:0]  strb;
+      logic [11:0] unmapped[6] = '{12'h03C, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+      code_set_t   s;
+      logic [511:0] hundred;
+      bit taken;
+
+      power_up(0);
+
+      // reset values
+      snapshot_wait();
+      apb_expect(REG_CTRL, 32'h0);
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        apb_expect(addr, (addr == REG_FVALUE) ? 32'h7F : 32'h0);
+      for (logic [11:0] addr = REG_STATUS; addr <= REG_SATS; addr += 4)
+        apb_expect(addr, 32'h0);
+      apb_expect(REG_ID, ID_VALUE);
+
+      // configuration registers, whole and by byte
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4) begin
+        apb_write(addr, 32'hFFFF_FFFF);
+        apb_expect(addr, reg_mask(addr));
+        apb_write(addr, 32'h0);
+        apb_expect(addr, 32'h0);
+        for (int i = 0; i < 6; i++) begin
+          value = rand32();
+          strb = 4'(rand32());
+          apb_write(addr, value, strb);
+          apb_expect(addr, cfg_regs[addr[4:2]]);
+        end
+      end
+      apb_write(REG_CTRL, 32'hFFFF_FFFE);
+      apb_expect(REG_CTRL, 32'h0);
+      apb_write(REG_CTRL, 32'h0000_0001, 4'b1110);
+      apb_expect(REG_CTRL, 32'h0);
+
+      // pslverr: unmapped addresses and read-only registers
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], data, 1);
+        apb_write(unmapped[i], rand32(), 4'hF, 1);
+      end
+      for (logic [11:0] addr = REG_STATUS; addr <= REG_ID; addr += 4)
+        apb_write(addr, 32'hFFFF_FFFF, 4'hF, 1);
+      apb_expect(REG_ID, ID_VALUE);
+      snapshot_wait();
+      for (logic [11:0] addr = REG_STATUS; addr <= REG_SATS; addr += 4)
+        apb_expect(addr, 32'h0);
+
+      // configuration writes while COMMIT reads 1, with the core held in reset so that it cannot take the set
+      s = make_set(1280, 1, 0, 640, 0, 0, 8'h7F);
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        apb_write(addr, set_field(s, addr));
+      pin_rst_n = 1'b0;
+      put();
+      ptick(4);
+      apb_write(REG_CTRL, 32'h1);
+      held = s;
+      held_valid = 1;
+      apb_expect(REG_CTRL, 32'h1);
+      apb_write(REG_E, 32'h123, 4'hF, 1);
+      apb_write(REG_FVALUE, 32'h5, 4'h1, 1);
+      apb_expect(REG_E, 32'(s.e));
+      apb_expect(REG_FVALUE, 32'(s.fvalue));
+      apb_expect(REG_STATUS, 32'h8, 32'h8);
+      apb_expect(REG_CTRL, 32'h1);
+      pin_rst_n = 1'b1;
+      put();
+      apb_wait_commit();
+      apb_write(REG_FVALUE, 32'h7F);
+      apb_expect(REG_FVALUE, 32'h7F);
+      ptick(30);
+      apb_expect(REG_STATUS, 32'h0, 32'hF);
+      note("pslverr and pending-commit writes done");
+
+      // counters: every position takes 100 twice, so each one saturates once
+      for (int lane = 0; lane < 64; lane++)
+        hundred[8*lane +: 8] = 8'd100;
+      start_block(1);
+      command_idle();
+      for (int number = 0; number < beats_of(s); number++) begin
+        beat(hundred, taken);
+        if (!taken)
+          fail("counter block beat not accepted");
+      end
+      beat_idle();
+      read_buffer(s);
+      wait_reads();
+      check_counters(1280, 20);
+      apb_expect(REG_SATS, 32'd640);
+      check_stalls();
+      expect_status(0, 0, 0);
+      apb_read(REG_CONFLICTS, data);
+      if (data > 32'd200)
+        fail($sformatf("CONFLICT_CYCLES %0d for a 20-beat block", data));
+
+      // START clears the counters, and busy is set while the block is open
+      s = make_set(1280, 2, 0, 4000, 0, 0, 8'h7F);
+      commit(s);
+      start_block(1);
+      command_idle();
+      stream(3, 0, LLR_SMALL);
+      snapshot_wait();
+      expect_status(1, 0, 0);
+      apb_expect(REG_LLRS, 32'd192);
+      apb_expect(REG_SATS, 32'd0);
+      stream(beats_of(s) - 3, 40, LLR_SMALL, 3);
+      check_counters(1280, 20);
+      apb_expect(REG_SATS, 32'd0);
+      expect_status(0, 0, 0);
+      check_stalls();
+
+      // error bits
+      command(2'd3, 16'h0);
+      command_idle();
+      snapshot_wait();
+      expect_status(0, 1, 0);
+      commit(make_set(0, 2, 0, 4000, 0, 0, 0));
+      start_block(0);
+      command_idle();
+      snapshot_wait();
+      expect_status(0, 0, 1);
+      commit(s);
+      start_block(0);
+      command_idle();
+      stream(beats_of(s), 0, LLR_SMALL);
+      read_buffer(s);
+      wait_reads();
+
+      // reads during a core reset give the last snapshot and the core_reset flag
+      check_counters(1280, 20);
+      pin_rst_n = 1'b0;
+      put();
+      ptick(5);
+      apb_read(REG_STATUS, data);
+      if (!data[3])
+        fail("STATUS.core_reset clear during a core reset");
+      apb_read(REG_LLRS, data);
+      if (data != 32'd1280 && data != 32'd0)
+        fail($sformatf("LLR_COUNT %0d during a core reset, expected the snapshot 1280 or 0", data));
+      apb_read(REG_BEATS, data);
+      if (data != 32'd20 && data != 32'd0)
+        fail($sformatf("BEAT_COUNT %0d during a core reset, expected the snapshot 20 or 0", data));
+      apb_expect(REG_CTRL, 32'h1);
+      pin_rst_n = 1'b1;
+      put();
+      apb_wait_commit();
+      ptick(30);
+      apb_expect(REG_STATUS, 32'h0, 32'hF);
+      apb_expect(REG_LLRS, 32'h0);
+      apb_expect(REG_ID, ID_VALUE);
+      note("status and counters done");
+    endtask
+
+    // core reset in mid-traffic, with valid held high on both core ports
+    task core_reset_in_traffic(code_set_t s, real length_ns, bit reads_during);
+      logic [31:0] data;
+      start_block(1);
+      command_idle();
+      fork
+        beat_traffic();
+        read_traffic();
+        begin
+          tick(rand_range(20, 60));
+          fork
+            core_reset(length_ns);
+            begin
+              if (reads_during) begin
+                ptick(4);
+                apb_read(REG_STATUS, data);
+                if (!data[3])
+                  fail("STATUS.core_reset clear during a core reset");
+                apb_expect(REG_CTRL, 32'h1);
+              end
+            end
+          join
+          check_first_command();
+          tick(20);
+          stop_traffic();
+        end
+      join
+      wait_reads();
+      apb_wait_commit();
+      run_block(s, 1, 10, LLR_SMALL);
+    endtask
+
+    task test_reset_core();
+      code_set_t big;
+      code_set_t current;
+      code_set_t next;
+      code_set_t candidates[$];
+      int found;
+      bit flag_seen;
+      logic [31:0] data;
+
+      power_up(1);
+      big = make_set(6000, 6, 60, 9000, 2000, 300, 8'h7F);
+      commit(big);
+      run_block(big, 1, 0, LLR_SMALL);
+      core_reset_in_traffic(big, 200.0, 1);
+      note("long core reset in traffic done");
+      core_reset_in_traffic(big, reset_ns, 0);
+      note("min-length core reset in traffic done");
+
+      // reset start swept over a commit transfer, after which the committed set must be taken
+      current = big;
+      for (int offset = 0; offset < 80; offset++) begin
+        next = (current == set_a()) ? set_b() : set_a();
+        for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+          if (cfg_regs[addr[4:2]] !== set_field(next, addr))
+            apb_write(addr, set_field(next, addr));
+        apb_write(REG_CTRL, 32'h1);
+        held = next;
+        held_valid = 1;
+        tick(offset);
+        core_reset();
+        apb_wait_commit();
+        candidates = '{next, current, set_zero()};
+        probe_start(candidates, found);
+        if (found != 0)
+          fail($sformatf("core reset %0d cycles into a commit: START used %s, expected %s",
+                         offset, set_text(candidates[found]), set_text(next)));
+        finish_probed_block(candidates[found]);
+        current = next;
+      end
+      note("core reset swept over commit transfers done");
+
+      // reset start swept over status snapshot transfers, with err_cmd set
+      // before each reset so that a snapshot from before it shows
+      for (int offset = 0; offset < 60; offset++) begin
+        bit cleared = 0;
+        run_block(current, 1, 0, LLR_SMALL, 0);
+        command(2'd3, 16'h0);
+        command_idle();
+        check_counters(current.e, beats_of(current));
+        expect_status(0, 1, 0);
+        @(posedge pclk);
+        tick(offset);
+        flag_seen = 0;
+        fork
+          core_reset();
+          begin
+            for (int i = 0; i < 40 && !cleared; i++) begin
+              apb_read(REG_STATUS, data);
+              if (data[3])
+                flag_seen = 1;
+              else if (flag_seen) begin
+                cleared = 1;
+                if (data[2:0] != 3'b000)
+                  fail($sformatf("STATUS 0x%0h: core_reset cleared by a snapshot from before the core reset", data));
+              end
+              apb_read(REG_LLRS, data);
+              if (data != 32'(current.e) && data != 32'd0)
+                fail($sformatf("LLR_COUNT %0d around a core reset, expected %0d or 0", data, current.e));
+              if (cleared && data != 32'd0)
+                fail($sformatf("LLR_COUNT %0d after core_reset cleared, expected 0", data));
+            end
+          end
+        join
+        if (!flag_seen)
+          fail($sformatf("STATUS.core_reset never read 1 around a core reset at offset %0d", offset));
+        else if (!cleared)
+          fail($sformatf("STATUS.core_reset still 1 long after a core reset at offset %0d", offset));
+        apb_wait_commit();
+        snapshot_wait();
+        apb_expect(REG_STATUS, 32'h0, 32'hF);
+        apb_expect(REG_LLRS, 32'h0);
+        apb_expect(REG_BEATS, 32'h0);
+      end
+      note("core reset swept over snapshot transfers done");
+
+      // COMMIT reads 1 until the resent set is taken: START right after it clears
+      for (int offset = 0; offset < 6; offset++) begin
+        fork
+          core_reset();
+          begin
+            ptick(3);
+            apb_expect(REG_CTRL, 32'h1);
+          end
+        join
+        do
+          apb_read(REG_CTRL, data);
+        while (data[0]);
+        model.pending = held;
+        tick(offset);
+        run_block(current, 1, 0, LLR_SMALL);
+        snapshot_wait();
+        expect_status(0, 0, 0);
+      end
+      note("COMMIT after core reset done");
+    endtask
+
+    // back-to-back APB accesses until stopped, each one checked
+    task apb_traffic();
+      int generation = traffic_generation;
+      traffic_threads++;
+      while (traffic_generation == generation) begin
+        case (rand32() % 3)
+          0: apb_write(REG_K0, rand32());
+          1: apb_expect(REG_K0, cfg_regs[REG_K0[4:2]]);
+          default: apb_expect(REG_FVALUE, cfg_regs[REG_FVALUE[4:2]]);
+        endcase
+      end
+      traffic_threads--;
+    endtask
+
+    task test_reset_apb();
+      code_set_t big;
+      code_set_t current;
+      code_set_t next;
+      code_set_t candidates[$];
+      int found;
+      int took_next = 0;
+
+      power_up(1);
+      big = make_set(9600, 4, 100, 12000, 4000, 400, 8'h7F);
+      commit(big);
+
+      // APB reset alone while the core streams and reads, with an APB access held across it
+      start_block(1);
+      command_idle();
+      fork
+        stream(beats_of(big), 20, LLR_SMALL);
+        begin
+          for (int i = 0; i < 12; i++) begin
+            tick(rand_range(10, 40));
+            read(rand32() % WORDS);
+            command_idle();
+          end
+        end
+        apb_traffic();
+        begin
+          ptick(rand_range(8, 14));
+          #(rand_range(0, 9) * 1.0);
+          apb_reset();
+          ptick(40);
+          traffic_generation++;
+        end
+      join
+      read_buffer(big);
+      wait_reads();
+      apb_expect(REG_CTRL, 32'h0);
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        apb_expect(addr, cfg_regs[addr[4:2]]);
+      // the core keeps its pending set
+      run_block(big, 0, 0, LLR_SMALL);
+      snapshot_wait();
+      apb_expect(REG_LLRS, 32'(big.e));
+      note("APB reset in traffic done");
+
+      // reset start swept over a commit transfer, where either set may be taken
+      current = set_a();
+      commit(current);
+      for (int offset = 0; offset < 80; offset++) begin
+        next = (current == set_a()) ? set_b() : set_a();
+        for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+          if (cfg_regs[addr[4:2]] !== set_field(next, addr))
+            apb_write(addr, set_field(next, addr));
+        apb_write(REG_CTRL, 32'h1);
+        tick(offset);
+        apb_reset();
+        ptick(APB_RISE_EDGES + 2);
+        apb_expect(REG_CTRL, 32'h0);
+        apb_expect(REG_E, 32'h0);
+        candidates = '{next, current};
+        probe_start(candidates, found);
+        if (found == 0)
+          took_next++;
+        finish_probed_block(candidates[found]);
+        current = candidates[found];
+      end
+      note($sformatf("APB reset swept over commit transfers done, new set taken %0d of 80 times", took_next));
+
+      // reset start swept over status snapshot transfers, after which the snapshot must resume
+      for (int offset = 0; offset < 60; offset++) begin
+        @(posedge pclk);
+        tick(offset);
+        apb_reset();
+        snapshot_wait();
+        apb_expect(REG_LLRS, 32'(model.llr_count));
+        apb_expect(REG_BEATS, 32'(model.beat_count));
+        apb_expect(REG_STATUS, 32'h0, 32'hF);
+      end
+      note("APB reset swept over snapshot transfers done");
+    endtask
+
+    task test_reset_both();
+      code_set_t big;
+      code_set_t candidates[$];
+      int found;
+      int lead[7] = '{0, -10, -3, -1, 1, 3, 10};
+      logic [31:0] data;
+
+      power_up(1);
+      big = make_set(6000, 8, 0, 8000, 1000, 80, 8'h7F);
+      commit(big);
+      run_block(big, 1, 0, LLR_SMALL, 0);
+
+      foreach (lead[i]) begin
+        commit(set_a());
+        start_block(1);
+        command_idle();
+        fork
+          beat_traffic();
+          read_traffic();
+          begin
+            tick(rand_range(10, 40));
+            fork
+              begin
+                if (lead[i] > 0)
+                  tick(lead[i]);
+                core_reset();
+              end
+              begin
+                if (lead[i] < 0)
+                  tick(-lead[i]);
+                apb_reset();
+              end
+              // an APB read waits across the reset and completes at the first ready cycle
+              begin
+                for (int waited = 0; waited < 20 && !(apb_pin_low && pready_fell); waited++)
+                  ptick();
+                apb_expect(REG_FVALUE, 32'h7F);
+              end
+            join
+            check_first_command();
+            tick(20);
+            stop_traffic();
+          end
+        join
+        wait_reads();
+        apb_expect(REG_CTRL, 32'h0);
+        apb_expect(REG_FVALUE, 32'h7F);
+        // nothing is held on the APB side, so the core keeps its reset set
+        candidates = '{set_zero(), set_a()};
+        probe_start(candidates, found);
+        if (found != 0)
+          fail($sformatf("after both resets (lead %0d) START used %s", lead[i], set_text(candidates[found])));
+        finish_probed_block(candidates[found]);
+        snapshot_wait();
+        expect_status(0, 0, 1);
+      end
+      note("both resets done");
+      commit(big);
+      run_block(big, 1, 0, LLR_SMALL);
+    endtask
+
+    function code_set_t random_set();
+      int qm_values[5] = '{1, 2, 4, 6, 8};
+      int qm = qm_values[rand_range(0, 4)];
+      int ncb;
+      int flen;
+      int fstart;
+      int k0;
+      int kept;
+      int rows;
+      case (rand_range(0, 9))
+        0, 1:    ncb = rand_range(1, 63);
+        8, 9:    ncb = rand_range(4097, 32768);
+        default: ncb = rand_range(64, 4096);
+      endcase
+      flen = chance(40) ? 0 : rand_range(0, (ncb - 1 < 1500) ? ncb - 1 : 1500);
+      fstart = rand_range(0, ncb - flen);
+      k0 = rand_range(0, ncb - 1);
+      kept = ncb - flen;
+      rows = ((3 * kept < 4000) ? 3 * kept : 4000) / qm;
+      return make_set(qm * rand_range(1, (rows < 1) ? 1 : rows), qm, k0, ncb, fstart, flen, int'(rand32() % 256));
+    endfunction
+
+    task random_status();
+      snapshot_wait();
+      expect_status(model.open, model.err_cmd, model.err_cfg);
+      if (!model.err_cfg) begin
+        apb_expect(REG_LLRS, 32'(model.llr_count));
+        apb_expect(REG_BEATS, 32'(model.beat_count));
+      end
+    endtask
+
+    task test_random();
+      code_set_t s;
+      code_set_t next;
+      bit next_committed;
+      int blocks = 0;
+
+      power_up(0);
+      s = random_set();
+      commit(s);
+      for (int iteration = 0; iteration < 60; iteration++) begin
+        int beats = beats_of(s);
+        int kind = rand_range(0, 2);
+        if (chance(15) && beats > 1)
+          beats = rand_range(1, beats - 1);
+        next = random_set();
+        if (chance(15))
+          next = broken_set(next, rand_range(0, 15));
+        next_committed = 0;
+        start_block(chance(70));
+        command_idle();
+        fork
+          stream(beats, chance(50) ? rand_range(0, 70) : 0, kind);
+          begin
+            int commands = rand_range(0, 6);
+            for (int i = 0; i < commands; i++) begin
+              tick(rand_range(0, 30));
+              if (chance(10))
+                command(chance(50) ? 2'd0 : 2'd3, 16'(rand32()));
+              else
+                read(rand32() % WORDS);
+              command_idle();
+            end
+          end
+          begin
+            if (chance(40)) begin
+              commit(next);
+              next_committed = 1;
+            end
+          end
+        join
+        for (int i = rand_range(2, 10); i > 0; i--) begin
+          if (set_legal(model.active) && beats > 0 && chance(60))
+            read((position_of(model.active, rand_range(0, int'(model.active.e) - 1)) / 8 - rand_range(0, 7) + WORDS) % WORDS);
+          else
+            read(rand32() % WORDS);
+        end
+        if (set_legal(model.active) && model.active.ncb <= 8192 && chance(30))
+          read_buffer(model.active);
+        command_idle();
+        wait_reads();
+        if (chance(25))
+          random_status();
+        if (!next_committed)
+          commit(next);
+        s = next;
+        blocks++;
+      end
+      note($sformatf("%0d random blocks", blocks));
+    endtask
+
+    // short run for the four-state check of control outputs after reset
+    task test_xprop();
+      code_set_t s;
+      power_up(0);
+      s = make_set(256, 2, 3, 600, 100, 20, 8'h7F);
+      commit(s);
+      run_block(s, 1, 20, LLR_FULL);
+      command(2'd0, 16'h0);
+      command_idle();
+      snapshot_wait();
+      expect_status(0, 1, 0);
+    endtask
