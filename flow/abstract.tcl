@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] common.tcl]
+read_db $build/8_placed.odb
+
+# the block's LEF once, its timing view in a session for each corner
+if {[info exists ::env(WRITE_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}
+
+# the view's SDC leaves out set_driving_cell, whose delay write_timing_model would add to every arc
+set ::env(SDC_FOR_VIEWS) 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

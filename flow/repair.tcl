@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] common.tcl]
+read_db $build/7_stitch.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+file mkdir $build/reports
+
+# design rules, then setup with ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+global_connect
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $build/reports/placed_setup.rpt
+report_checks -path_delay max -group_path_count 1000 -format end > $build/reports/placed_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/placed_rules.rpt
+report_worst_slack -max > $build/reports/placed_summary.rpt
+report_tns >> $build/reports/placed_summary.rpt
+report_design_area >> $build/reports/placed_summary.rpt
+report_cell_usage >> $build/reports/placed_summary.rpt
+
+# no unconstrained endpoint and no supply pin left open
+check_setup -verbose > $build/reports/placed_check_setup.rpt
+if {[file size $build/reports/placed_check_setup.rpt] > 0} {
+  error "constraints leave paths unchecked, see $build/reports/placed_check_setup.rpt"
+}
+
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "[llength $unconnected] supply pins unconnected, such as [lindex $unconnected 0]"
+}
+
+save_stage 8_placed
+write_verilog $build/8_placed.v
+write_sdc $build/8_placed.sdc
+
+# congestion of a trial global route, which is not saved
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/placed_congestion.rpt

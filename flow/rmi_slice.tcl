@@ -1,0 +1,48 @@
+set threads 4
+set vt_list {LVT SLVT}
+set sram rmi_sram_1r1w_128x64
+set macros [list [list $sram $root/macros/$sram/$sram.lef $root/macros/$sram/${sram}_tt.lib]]
+
+# floorplan
+set utilization 0.52
+set aspect_ratio [expr {84.0 / 125.0}]
+set core_margin 0.54
+# placement adds about 14% to the scan netlist's area in repair buffers and taps, and the
+# clock tree and hold buffers come later
+set growth_allowance 0.18
+set site asap7sc7p5t
+set signal_layers {M2 M6}
+
+# macros
+set macro_halo 1.08
+set macro_plan bank_rows
+set hold_room 2.16
+set min_row_piece 14
+
+# pins
+set pin_plan slice
+set pin_edge east
+set pin_layers {M4 M6}
+set pin_corner_margin 1.0
+
+# power
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set supply_pin_layer M6
+set strap_pitch 5.4
+set top_straps {}
+set pin_face_reach 1.0
+
+# scan
+set scan_chains {clk 4}
+set scan_first_chain 0
+set scan_band 5.4
+set scan_exclude {^$}
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set place_density 0.62
+
+# repair
+set setup_margin 0
+set report_paths 20

@@ -1,0 +1,47 @@
+set threads 4
+set vt_list {LVT SLVT}
+set blocks [file dirname $build]
+set macros {}
+foreach partition {rmi_frontend rmi_slice} {
+  lappend macros [list $partition $blocks/$partition/$partition.lef $blocks/$partition/${partition}_CORNER.lib]
+}
+
+# floorplan
+source $flow_dir/top_plan.tcl
+set utilization {}
+set core_margin 0.54
+set site asap7sc7p5t
+set signal_layers {M2 M7}
+
+# macros
+set macro_plan partitions
+set macro_halo 1.08
+set min_row_piece 14
+
+# pins
+set pin_plan top
+set pin_layers {M4 M6}
+set north_pin_layers {M5}
+set pin_corner_margin 1.0
+
+# power
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set supply_pin_layer M7
+set strap_pitch 5.4
+set top_straps {M7 0.544 10.8}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# scan
+set scan_chains {clk 3 pclk 1}
+set scan_first_chain 20
+set scan_band 5.4
+set scan_exclude {_sync\.}
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set place_density 0.55
+
+# repair
+set setup_margin 0
+set report_paths 20
