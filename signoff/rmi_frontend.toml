@@ -1,0 +1,37 @@
+include = "signoff/rmi_frontend.limits.toml"
+design = "designs/rmi_frontend.json"
+
+[files]
+synth = "build/synth/rmi_frontend/netlist.v"
+def = "build/pnr/rmi_frontend/final.def"
+gds = "build/pnr/rmi_frontend/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmi_frontend.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmi_frontend.sdc"]
+
+# scan ports carry no data in func, and shift gives them half of its 10 ns period outside the block
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+# the block's own port budgets: 250 ps inside the block on either side of a register
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.720]
+output_ns = [0.0, 0.720]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
