@@ -56,10 +56,9 @@ set pclk_scan_out [get_ports {scan_out[23]}]
 # electrical
 set_max_transition 120 [current_design]
 set_load 2 [all_outputs]
+set_load 5 $apb_outputs
 if {$shift} {
   set_load 5 [get_ports scan_out*]
-} else {
-  set_load 5 $apb_outputs
 }
 
 # timing views are written without drivers, since write_timing_model would add the driver's delay to every arc
