@@ -3,3 +3,7 @@ SYNTH ?= gatesyn
 PNR   ?= laypnr
 SIM   ?= poppy
 EQUIV ?= eqcheck
+
+# install locations of the flow platform and the process kits on this machine
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
