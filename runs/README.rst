@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps
+of setup uncertainty. Placement runs use ideal clocks and estimated parasitics. Area is standard-cell area from the
+flow's report, SRAMs and partitions excluded. Overflow is the trial global route's final overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `r001 <r001-first-synthesis.rst>`_
+     - 0d70f6c
+     - rmi_slice
+     - synthesis
+     - +5.2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,121
+     - 2,840
+   * - `r001 <r001-first-synthesis.rst>`_
+     - 0d70f6c
+     - rmi_frontend
+     - synthesis
+     - +4.4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,398
+     - 5,800
+   * - `r001 <r001-first-synthesis.rst>`_
+     - 0d70f6c
+     - rmi_top
+     - synthesis
+     - +65.6 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,235
+     - 934
+   * - `r002 <r002-placement.rst>`_
+     - e91e2bc
+     - rmi_slice
+     - global placement, repair
+     - +120.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 22,430
+     - 3,654
+   * - `r002 <r002-placement.rst>`_
+     - e91e2bc
+     - rmi_frontend
+     - global placement, repair
+     - +43.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 53,190
+     - 7,258
+   * - `r002 <r002-placement.rst>`_
+     - e91e2bc
+     - rmi_top
+     - global placement, repair
+     - +173.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 16,309
+     - 2,111
