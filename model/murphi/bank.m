@@ -3,9 +3,10 @@
 const
   ROWS: 2;
   LANES: 2;
-  LOW: -1;
-  HIGH: 1;
-  FILL: 1;
+  LOW: -2;
+  HIGH: 2;
+  FILL: 2;
+  MASKS: 3;
 
   -- edges from a write request entering the bank input to a READ or clear entering it
   DRAIN_GAP: 3;
@@ -16,6 +17,8 @@ const
   NEWEST_FIRST: true;
   CLEAR_BEFORE_LANES: true;
   WRITTEN_WITH_READ: true;
+  WHOLE_WORD: true;
+  WAIT_FOR_DRAIN: true;
 
 type
   row_t: 0..ROWS-1;
@@ -25,6 +28,7 @@ type
   word_t: array [lane_t] of llr_t;
   mask_t: array [lane_t] of boolean;
   quiet_t: 1..DRAIN_GAP;
+  mask_code_t: 0..MASKS;
 
   op_t: enum { IDLE, WRITE, READ };
 
@@ -63,9 +67,19 @@ function pattern(r: row_t): word_t;
 var w: word_t;
 begin
   for l: lane_t do
-    w[l] := (r = 1 & l = 1) ? FILL : 0;
+    w[l] := (r = ROWS - 1 & l = LANES - 1) ? FILL : 0;
   endfor;
   return w;
+end;
+
+function bit(x: mask_code_t; l: lane_t): boolean;
+var v: mask_code_t;
+begin
+  v := x;
+  for i: lane_t do
+    if i < l then v := v / 2; endif;
+  endfor;
+  return v % 2 = 1;
 end;
 
 function saturate(x: LOW-1..HIGH+1): llr_t;
@@ -73,6 +87,11 @@ begin
   if x < LOW then return LOW; endif;
   if x > HIGH then return HIGH; endif;
   return x;
+end;
+
+function drained(): boolean;
+begin
+  return quiet = DRAIN_GAP | (!WAIT_FOR_DRAIN & quiet = DRAIN_GAP - 1);
 end;
 
 function reference_word(r: row_t): word_t;
@@ -172,7 +191,7 @@ begin
   -- SRAM write port: the whole word when the row was unwritten
   if stage.op = WRITE then
     for l: lane_t do
-      if stage.mask[l] | !stage.written then
+      if stage.mask[l] | (!stage.written & WHOLE_WORD) then
         sram[stage.row][l] := result[l];
       endif;
     endfor;
@@ -203,6 +222,11 @@ begin
     dout := new_dout;
   endif;
   input := next;
+  if next.op = WRITE then
+    quiet := 1;
+  elsif quiet < DRAIN_GAP then
+    quiet := quiet + 1;
+  endif;
 end;
 
 startstate
@@ -230,13 +254,13 @@ var next: request_t;
 begin
   idle(next);
   clock(next);
-  if quiet < DRAIN_GAP then quiet := quiet + 1; endif;
 end;
 
-ruleset r: row_t; m0: boolean; m1: boolean; d0: step_t; d1: step_t; with_clear: boolean do
+-- lane l takes part when bit l of mask is set; lane 0 only counts up and lane 1 only down,
+-- which reaches both saturation ends at a small part of the states of free signs
+ruleset r: row_t; mask: 1..MASKS; with_clear: boolean do
   rule "write request"
-    (m0 | m1) & d0 != 0 & d1 != 0 & (m0 | d0 = 1) & (m1 | d1 = 1)
-    & (!with_clear | quiet = DRAIN_GAP)
+    !with_clear | drained()
   ==>
   var next: request_t;
   begin
@@ -251,20 +275,23 @@ ruleset r: row_t; m0: boolean; m1: boolean; d0: step_t; d1: step_t; with_clear: 
     next.op := WRITE;
     next.clears := with_clear;
     next.row := r;
-    next.mask[0] := m0;
-    next.mask[1] := m1;
-    if m0 then next.data[0] := d0; else undefine next.data[0]; endif;
-    if m1 then next.data[1] := d1; else undefine next.data[1]; endif;
+    for l: lane_t do
+      next.mask[l] := bit(mask, l);
+      if bit(mask, l) then
+        next.data[l] := (l = 0) ? 1 : -1;
+      else
+        undefine next.data[l];
+      endif;
+    endfor;
     undefine next.written;
     undefine next.expect;
     clock(next);
-    quiet := 1;
   end;
 endruleset;
 
 ruleset r: row_t do
   rule "READ request"
-    quiet = DRAIN_GAP
+    drained()
   ==>
   var next: request_t;
   begin
@@ -277,12 +304,14 @@ ruleset r: row_t do
     undefine next.written;
     undefine next.expect;
     clock(next);
+
+    -- taken after the edge, so that a clear leaving the input at this edge counts
     input.expect := reference_word(r);
   end;
 endruleset;
 
 rule "clear"
-  quiet = DRAIN_GAP
+  drained()
 ==>
 var next: request_t;
 begin

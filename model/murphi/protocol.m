@@ -637,13 +637,15 @@ begin
   endfor;
 end;
 
--- banks
+-- banks; a word waits for every command accepted before it, because a READ reads its SRAM
+-- four edges after acceptance and a beat accepted at that edge reaches an SRAM ten edges after
 ruleset i: bag_index_t do
   rule "bank writes a word"
     bag[i].valid & command_count = 0
   ==>
   var w: word_t;
   begin
+    assert bank_set = front_active "a write word reached a bank set up for another block";
     w := bag[i].word;
     cover "two write words to one word in flight"
       exists j: bag_index_t do j != i & bag[j].valid & bag[j].word = w endexists;
