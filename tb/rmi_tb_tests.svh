@@ -261,6 +261,37 @@
       wait_reads();
     endtask
 
+    // filler ranges ending at each lane of word 14 (slice 2, bank 3), so that
+    // the end compare decides the pattern of the word's first combine and READ
+    task filler_ends();
+      for (int lane = 1; lane < 8; lane++) begin
+        int fill_end = 8 * 14 + lane;
+        int flen = 9 + lane;
+        int ncb = 200 + 8 * lane;
+        int kept = ncb - flen;
+        code_set_t s = make_set(kept + kept % 2, 2, 3 * lane, ncb, fill_end - flen, flen, 8'h50 + lane);
+        commit(s);
+        start_block(1);
+        read(13);
+        read(14);
+        command_idle();
+        stream(beats_of(s), 0, LLR_SMALL);
+        read_buffer(s);
+        wait_reads();
+      end
+    endtask
+
+    // Qm 6 blocks whose last beat starts at row phase 4, 2 and 0, each with a
+    // short and a long tail
+    task six_tails();
+      int sizes[6] = '{66, 120, 132, 186, 198, 252};
+      foreach (sizes[i]) begin
+        code_set_t s = make_set(sizes[i], 6, 7 * i, 400, 150, 20 + i, 8'hE0);
+        commit(s);
+        run_block(s, 1, 0, LLR_FULL);
+      end
+    endtask
+
     task test_directed();
       code_set_t full;
       code_set_t filler;
@@ -316,6 +347,7 @@
       harq.fvalue = 8'hFB;
       commit(harq);
       run_block(harq, 0, 20, LLR_SMALL);
+      filler_ends();
       note("DR-2 clear, filler and HARQ done");
 
       // Qm 6 with aligned, unaligned and repeated rows
@@ -338,6 +370,7 @@
       note($sformatf("Qm 6 aligned rows with repetition: %0.2f LLRs per cycle", real'(repeat6.e) / real'(cycles)));
       read_buffer(repeat6);
       wait_reads();
+      six_tails();
       note("DR-6 and DR-7 Qm 6 rows done");
 
       // READ of the last beat's own words at the first cycle allowed
@@ -766,6 +799,21 @@
       apb_read(REG_CONFLICTS, data);
       if (data > 32'd200)
         fail($sformatf("CONFLICT_CYCLES %0d for a 20-beat block", data));
+
+      // every LLR goes to word 0, so each beat waits about 7 cycles for its
+      // bank and STALL_CYCLES carries out of its low byte
+      s = make_set(4096, 8, 0, 8, 0, 0, 8'h7F);
+      commit(s);
+      run_block(s, 1, 0, LLR_SMALL);
+      check_counters(4096, 64);
+      check_stalls();
+      if (stall_cycles < 300)
+        fail($sformatf("one-word block stalled for only %0d cycles", stall_cycles));
+      apb_read(REG_CONFLICTS, data);
+      note($sformatf("one-word block: %0d stall cycles, %0d conflict cycles", stall_cycles, data));
+      if (data < 32'd300 || data > 32'(block_end_edge[model.starts] - start_edge + 64))
+        fail($sformatf("CONFLICT_CYCLES %0d for a one-word block of %0d cycles", data,
+                       block_end_edge[model.starts] - start_edge));
 
       // START clears the counters, and busy is set while the block is open
       s = make_set(1280, 2, 0, 4000, 0, 0, 8'h7F);
