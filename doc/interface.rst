@@ -238,7 +238,10 @@ buffer is neither cleared nor written, and a dropping block opens.
 ``cmd_ready`` is high only when the core domain is out of reset and no write word
 is queued, carried in a packer or in flight to an SRAM. It is therefore low in
 the cycle after every edge that accepts a beat carrying LLRs of a legal block,
-and stays low until all of that beat's words have been written. A carried
+and stays low until all of that beat's words have left the front end's write
+lanes, early enough that each reaches its SRAM before the SRAM read of any
+command accepted after it. STATUS.busy can therefore still read 1 for a few
+cycles while ``cmd_ready`` is high. A carried
 partial word is written out in any cycle in which no beat is accepted, so
 ``cmd_ready`` always rises once beats stop arriving. While the core offers a beat
 in every cycle of an open block, ``cmd_ready`` stays low, and the core must pause
@@ -578,7 +581,11 @@ Where requests meet
        START takes effect, so a START with clear clears it too.
    * - START while a block is open, legal or dropping
      - The open block ends at once and its remaining beats are no longer
-       expected. The new START opens its own block.
+       expected. The new START opens its own block. After cutting a block short,
+       the core must offer the next block's beats only once its START has been
+       accepted: while the cut block's words drain, ``cmd_ready`` is low and
+       ``opd_ready`` stays high, so a beat offered beside the waiting START is
+       taken as a beat of the open block.
    * - READ before START
      - The READ returns the buffer as it stood before the START, with the
        previous active set's clear pattern in every unwritten word, even when

@@ -130,6 +130,7 @@ class Options:
         self.flush = "bubble"
         self.space = "start"
         self.ties = "index"
+        self.rotate = "cycle"
         self.reads = 0
         self.conflicts = True
         self.split_cost = True
@@ -150,7 +151,7 @@ class Result:
 
 def simulate(blocks, options):
     port = collections.deque()
-    middle = [None] * (options.stages - 2)
+    stages = [None] * (options.stages - 2)
     packed = None
     queues = [collections.deque() for _ in range(QUEUES)]
     in_flight = collections.deque()
@@ -172,20 +173,18 @@ def simulate(blocks, options):
     cycle = 0
 
     def drained():
-        return (not port and all(stage is None for stage in middle) and packed is None
+        return (not port and all(stage is None for stage in stages) and packed is None
                 and not any(queues) and not in_flight and (packer is None or packer.carried_words() == 0))
 
     while True:
         # command port
-        command_taken = False
         if commands and cycle >= offered_from and cmd_ready:
-            command_taken = True
             if commands.pop(0) == "start":
                 block = blocks[opened]
                 opened += 1
                 packer = Packer(block)
                 beats_accepted = 0
-                record = {"block": block, "offered": offered_from, "started": cycle}
+                record = {"block": block, "offered": offered_from}
                 result.blocks.append(record)
             else:
                 offered_from = cycle + 1
@@ -218,7 +217,8 @@ def simulate(blocks, options):
             busy.add(bank)
             granted[index] = True
         result.conflict_cycles += waited
-        priority = (priority + 1) % QUEUES
+        if options.rotate == "cycle" or waited:
+            priority = (priority + 1) % QUEUES
 
         # queue space for the packer output
         enable = True
@@ -265,15 +265,15 @@ def simulate(blocks, options):
             split_wait = 0
 
         if enable:
-            leaving = middle[-1] if middle else (port[0] if port else None)
+            leaving = stages[-1] if stages else (port[0] if port else None)
             carried = packer is not None and packer.carried_words() > 0
             if options.flush == "port" and flush_request and carried:
                 # the flush takes the packer for this edge and the beats behind it hold
                 packed = (packer.flush(), 0)
                 result.flushes += 1
             else:
-                if middle:
-                    middle = [port.popleft() if port else None] + middle[:-1]
+                if stages:
+                    stages = [port.popleft() if port else None] + stages[:-1]
                 elif port:
                     port.popleft()
                 if leaving is not None:
@@ -294,7 +294,7 @@ def simulate(blocks, options):
 
         cycle += 1
         if opened == len(blocks) and beats_accepted == block.beats and drained():
-            accepted = sum(block.e for block in blocks)
+            accepted = sum(item.e for item in blocks)
             if result.placed != accepted:
                 sys.exit(f"error: {result.placed} LLRs placed for {accepted} accepted")
             return result
@@ -330,7 +330,7 @@ def losses(blocks, options):
     rows = [
         ("bank conflicts", total - sustained(free_banks)[2]),
         ("split runs", sustained(free_banks)[2] - sustained(free_splits)[2]),
-        ("queue space (partial words)", sustained(free_splits)[2] - ideal - drain),
+        ("queue space", sustained(free_splits)[2] - ideal - drain),
         ("drain before START", drain),
     ]
     return full, ideal, total, rows
@@ -346,13 +346,17 @@ def main():
     parser.add_argument("-f", "--flush", choices=["bubble", "port"], default="bubble")
     parser.add_argument("-c", "--space", choices=["start", "pops"], default="start")
     parser.add_argument("-t", "--ties", choices=["index", "rotate"], default="index")
+    parser.add_argument("-a", "--arbiter", choices=["cycle", "conflict"], default="cycle",
+                        help="when the arbiter's first priority moves on")
     parser.add_argument("-r", "--reads", type=int, default=0, help="READs issued after each block before the next START")
     args = parser.parse_args()
+    if args.stages < 2:
+        parser.error("the port and the packer take at least two registers")
 
     depth = args.depth if args.depth is not None else package_depth(args.package)
     blocks = read_workload(args.workload)
     common = dict(swz=SWIZZLES[args.swizzle], stages=args.stages, flush=args.flush,
-                  space=args.space, ties=args.ties, reads=args.reads)
+                  space=args.space, ties=args.ties, rotate=args.arbiter, reads=args.reads)
     failed = []
 
     print("bank swizzle, READ start addresses with a bank collision (of 4096)")
@@ -365,7 +369,7 @@ def main():
 
     print()
     print("throughput, LLRs per cycle")
-    print(f"  {'depth':>5s} {'sustained':>10s} {'after READ':>10s} {'peak':>7s}")
+    print(f"  {'depth':>5s} {'sustained':>10s} {'READ first':>10s} {'peak':>7s}")
     chosen = None
     for size in (2, 3, 4):
         options = Options(depth=size, **common)

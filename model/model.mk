@@ -29,7 +29,7 @@ model-protocol model-bank: model-%:
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	! grep 'hit 0 times' $(MODEL_BUILD)/$*.log
 	grep -h 'cover\|states, ' $(MODEL_BUILD)/$*.log
-	for rule in $(MODEL_RULES); do \
+	@for rule in $(MODEL_RULES); do \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" model/murphi/$*.m > $(MODEL_BUILD)/$*-$$rule.m; \
 	  if cmp -s model/murphi/$*.m $(MODEL_BUILD)/$*-$$rule.m; then echo "$*: no rule $$rule"; exit 1; fi; \
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$*-$$rule.c $(MODEL_BUILD)/$*-$$rule.m || exit 1; \

@@ -637,8 +637,9 @@ begin
   endfor;
 end;
 
--- banks; a word waits for every command accepted before it, because a READ reads its SRAM
--- four edges after acceptance and a beat accepted at that edge reaches an SRAM ten edges after
+-- banks; a word waits for every command accepted before its beat, because a READ reads its
+-- SRAM four edges after acceptance and a beat accepted then still has the front end's pipeline
+-- and five more edges from the write lanes ahead of it
 ruleset i: bag_index_t do
   rule "bank writes a word"
     bag[i].valid & command_count = 0
