@@ -79,7 +79,10 @@ The queue depth is the only area lever. Throughput was measured at each depth by
 
 Depth 2 would save about 700 flip-flops in the front end but misses the specification's floor of 56 LLRs per cycle,
 and depth 4 gains nothing. Depth 3 stays. The front end's planned size is corrected to about 42,000 cells, which is
-still inside the locked plan of 46,000. The cycle model is an estimate of the RTL, not a copy, and reads 1.5 LLRs per cycle lower at depth 3. Its own
-table charges 6.5% of its cycles to the drain before START, which was not traced further.
+still inside the locked plan of 46,000. The cycle model is an estimate of the RTL, not a copy. Its sustained column counts the drain before each START
+(6.5% of its cycles). The testbench's workload run issues READs between blocks, so the drain falls outside its
+windows, and the comparable model figure is 60.86 at depth 3 (the model's READ-first column). The RTL is 2.7 LLRs per
+cycle below that: its arbiter moves priority only after a conflict (the model gives 56.35 sustained with that rule),
+and it deals words to fixed slots by queue rank.
 
 Not run here: hold, routing and any check after placement.
