@@ -292,6 +292,352 @@
       end
     endtask
 
+    // the reference must hold exactly this value for the lane of the newest
+    // READ, so that the design is compared with one value there
+    function void expect_exact(int lane, int value);
+      read_record record = pending_reads[$];
+      if (record.lo[lane] != value || record.hi[lane] != value)
+        fail($sformatf("reference gives %0d..%0d at position %0d, the case expects exactly %0d",
+                       record.lo[lane], record.hi[lane], (record.word * 8 + lane) % POSITIONS, value));
+    endfunction
+
+    // READs in the cycles before a START whose pending set has another filler
+    // range and value, with and without clear, the last READ once of written
+    // words and once of unwritten ones
+    task read_before_start();
+      code_set_t sets[5];
+      bit        clears[4] = '{1, 1, 0, 0};
+      bit        last_written[4] = '{1, 0, 1, 0};
+      int        words[4][3] = '{'{55, 93, 0}, '{5, 93, 50}, '{50, 93, 1}, '{20, 143, 90}};
+      int unsigned read_edge;
+
+      sets[0] = make_set(256, 2, 0, 1200, 400, 80, 8'h3C);
+      sets[1] = make_set(320, 4, 40, 2000, 600, 300, 8'hC5);
+      sets[2] = make_set(256, 2, 8, 1600, 300, 200, 8'h6B);
+      sets[3] = make_set(384, 6, 100, 1000, 700, 100, 8'h81);
+      sets[4] = make_set(256, 8, 0, 1400, 1000, 300, 8'h2A);
+      commit(sets[0]);
+      run_block(sets[0], 1, 0, LLR_FULL, 0);
+
+      for (int round = 0; round < 4; round++) begin
+        int last = words[round][2];
+        bit unwritten = 1;
+        commit(sets[round + 1]);
+        for (int k = 0; k < 8; k++)
+          if (model.word_written((last + k) % WORDS))
+            unwritten = 0;
+        if (last_written[round] ? !model.word_written(last) : !unwritten)
+          fail($sformatf("bench fault: READ w %0d before START is not %0s", last,
+                         last_written[round] ? "written" : "unwritten"));
+
+        wait_cmd_ready();
+        for (int k = 0; k < 3; k++)
+          read(words[round][k]);
+        read_edge = last_cmd_edge;
+        start_block(clears[round]);
+        if (last_cmd_edge != read_edge + 1)
+          fail($sformatf("START taken %0d cycles after the READ, the case needs the next cycle",
+                         last_cmd_edge - read_edge));
+        for (int k = 0; k < 3; k++)
+          read(words[round][k]);
+        command_idle();
+        wait_reads();
+
+        stream(beats_of(sets[round + 1]), 0, LLR_FULL);
+        read_buffer(sets[round + 1]);
+        wait_reads();
+      end
+    endtask
+
+    // blocks cut short and followed at once by the next block's START, which
+    // waits while the cut block's words drain
+    task cut_then_start();
+      code_set_t cut = make_set(3000, 4, 17, 4000, 500, 40, 8'h09);
+      code_set_t next = make_set(1280, 2, 300, 4000, 2000, 64, 8'hE7);
+      int unsigned cut_edge;
+      int unsigned beat_edge;
+      int words[$];
+      bit taken;
+
+      // the core holds the next block's beats until its START is taken
+      commit(cut);
+      start_block(1);
+      command_idle();
+      commit(next);
+      stream(20, 0, LLR_SMALL);
+      cut_edge = last_beat_edge;
+      start_block(0);
+      command_idle();
+      if (last_cmd_edge <= cut_edge + 1)
+        fail("START taken in the cycle after a written beat");
+      note($sformatf("START after a block cut at beat 20 taken %0d cycles after the last beat", last_cmd_edge - cut_edge));
+      stream(beats_of(next), 0, LLR_SMALL);
+      read_buffer(next);
+      wait_reads();
+
+      // START and the next block's beat 0 offered together: cmd_ready is low
+      // while the cut block drains, so the beat is taken by the open block
+      commit(cut);
+      start_block(1);
+      command_idle();
+      commit(next);
+      stream(20, 0, LLR_SMALL);
+      fork
+        begin
+          beat(make_beat(LLR_FULL), taken);
+          beat_edge = last_beat_edge;
+          beat_idle();
+        end
+        begin
+          start_block(0);
+          command_idle();
+        end
+      join
+      if (!taken)
+        fail("beat offered beside the START was never taken");
+      else if (beat_edge >= last_cmd_edge)
+        fail($sformatf("beat offered beside the START taken at cycle %0d, not before the START at cycle %0d",
+                       beat_edge, last_cmd_edge));
+      for (int n = 20 * 64; n < 21 * 64; n++)
+        if (!(position_of(cut, n) / 8 inside {words}))
+          words.push_back(position_of(cut, n) / 8);
+      foreach (words[i])
+        read(words[i]);
+      command_idle();
+      stream(beats_of(next), 0, LLR_SMALL);
+      read_buffer(next);
+      wait_reads();
+    endtask
+
+    // one contribution of the close-repeat blocks, by word lane, row and the
+    // number of earlier contributions of that row to the position
+    function int repeat_llr(int scheme, int lane, int word, int row, int index);
+      case (scheme)
+        0: case (lane)
+             0: return 11;
+             1: return -11;
+             2: return word + 1;
+             3: return -(word + 3);
+             4: return (index == 0) ? 127 : -1;
+             5: return (index < 6) ? 60 : -9;
+             6: return (index == 0) ? -128 : 12;
+             default: return 127;
+           endcase
+        1: case (lane)
+             0: return -11;
+             1: return 11;
+             2: return -2 * (word + 1);
+             3: return -1;
+             4: return (index == 0) ? -128 : 11;
+             5: return -11;
+             6: return 11;
+             default: return -128;
+           endcase
+        2: case (lane)
+             0: return 11;
+             1: return -11;
+             2: return (row == 0) ? 4 : 6;
+             3: return (row == 0) ? -1 : -9;
+             4: return (row == 0) ? ((index == 0) ? 127 : -1) : -2;
+             5: return (row == 0) ? 30 : -4;
+             6: return (row == 0) ? -30 : 5;
+             default: return 127;
+           endcase
+        default: case (lane)
+             0: return 2;
+             1: return -2;
+             2: return 1;
+             3: return -1;
+             4: return (row == 0) ? 3 : -1;
+             5: return (index == 0 && row < 2) ? ((row == 0) ? 127 : -128) : 1;
+             6: return -128;
+             default: return 127;
+           endcase
+      endcase
+    endfunction
+
+    // the value that every order of the contributions gives, or NO_VALUE
+    // where the order matters
+    localparam int NO_VALUE = 1000;
+
+    function int repeat_result(int scheme, int lane, int word);
+      case (scheme)
+        0: case (lane)
+             0, 7: return 127;
+             1:    return -128;
+             2:    return 12 * (word + 1);
+             3:    return -12 * (word + 3);
+             4:    return 116;
+             default: return NO_VALUE;
+           endcase
+        1: case (lane)
+             0: return -5;
+             1: return 4;
+             2: return -12 * (word + 1);
+             3: return sat8(-12 * (word + 4));
+             6: return 127;
+             7: return -128;
+             default: return NO_VALUE;
+           endcase
+        2: case (lane)
+             0, 7: return 127;
+             1:    return -128;
+             2:    return 60;
+             3:    return -60;
+             4:    return 110;
+             default: return NO_VALUE;
+           endcase
+        default: begin
+          if (word != 0)
+            return NO_VALUE;
+          case (lane)
+            0, 7: return 127;
+            1, 6: return -128;
+            2:    return 64;
+            3:    return -64;
+            4:    return -32;
+            default: return NO_VALUE;
+          endcase
+        end
+      endcase
+    endfunction
+
+    // a block that writes positions 0 to 63 only, its beats taken with the
+    // given gaps, so that a bank sees writes to one row 1, 2 or 3 cycles apart
+    task repeat_block(code_set_t s, int scheme, bit clear, int gaps[$]);
+      int count[64][8];
+      int unsigned edges[$];
+      bit taken;
+
+      foreach (count[p, r])
+        count[p][r] = 0;
+      start_block(clear);
+      command_idle();
+      for (int b = 0; b < beats_of(s); b++) begin
+        logic [511:0] data;
+        for (int lane = 0; lane < 64; lane++) begin
+          int n = 64 * b + lane;
+          int p = position_of(s, n);
+          int row = n % int'(s.qm);
+          data[8*lane +: 8] = 8'(repeat_llr(scheme, p % 8, p / 8, row, count[p][row]));
+          count[p][row]++;
+        end
+        if (b > 0 && b <= gaps.size() && gaps[b - 1] > 0) begin
+          beat_idle();
+          tick(gaps[b - 1]);
+        end
+        beat(data, taken);
+        if (!taken) begin
+          fail($sformatf("close-repeat beat %0d not accepted", b));
+          break;
+        end
+        edges.push_back(last_beat_edge);
+      end
+      beat_idle();
+      for (int b = 1; b < edges.size() && b <= gaps.size(); b++)
+        if (edges[b] - edges[b - 1] != gaps[b - 1] + 1)
+          fail($sformatf("close-repeat beat %0d taken %0d cycles after the one before, the case needs %0d",
+                         b, edges[b] - edges[b - 1], gaps[b - 1] + 1));
+
+      read(0);
+      for (int lane = 0; lane < 64; lane++)
+        if (repeat_result(scheme, lane % 8, lane / 8) != NO_VALUE)
+          expect_exact(lane, repeat_result(scheme, lane % 8, lane / 8));
+      command_idle();
+      wait_reads();
+    endtask
+
+    // writes to one word 1, 2 and 3 cycles apart, saturating at both ends
+    task close_repeats();
+      code_set_t single = make_set(768, 1, 0, 64, 0, 0, 0);
+      code_set_t paired = make_set(768, 2, 0, 64, 0, 0, 0);
+      code_set_t one_word = make_set(512, 8, 0, 8, 0, 0, 0);
+      int gaps[$];
+      int none[$];
+
+      commit(single);
+      gaps = '{0, 0, 1, 2, 0, 1, 1, 2, 2, 0, 0};
+      repeat_block(single, 0, 1, gaps);
+      gaps = '{2, 2, 1, 0, 0, 1, 2, 0, 1, 2, 0};
+      repeat_block(single, 1, 0, gaps);
+      commit(paired);
+      repeat_block(paired, 2, 1, none);
+      commit(one_word);
+      repeat_block(one_word, 3, 1, none);
+    endtask
+
+    // a partial first write after a START with clear, to words whose SRAM rows
+    // hold the previous block's data
+    task partial_after_clear();
+      code_set_t stale = make_set(512, 1, 0, 512, 0, 0, 0);
+      code_set_t first = make_set(20, 2, 3, 512, 16, 30, 8'h4D);
+      code_set_t later = make_set(64, 1, 200, 512, 0, 64, 8'hA3);
+      logic [511:0] data;
+      bit reached[64];
+      bit touched[8];
+      int unsigned start_at;
+      bit taken;
+
+      for (int lane = 0; lane < 64; lane++)
+        data[8*lane +: 8] = 8'd90;
+      commit(stale);
+      start_block(1);
+      command_idle();
+      for (int b = 0; b < beats_of(stale); b++) begin
+        beat(data, taken);
+        if (!taken)
+          fail("stale block beat not accepted");
+      end
+      beat_idle();
+      commit(first);
+
+      // the only beat offered with the START, taken at the first cycle allowed
+      for (int lane = 0; lane < 64; lane++)
+        data[8*lane +: 8] = 8'(lane + 1);
+      fork
+        begin
+          start_block(1);
+          start_at = last_cmd_edge;
+          command_idle();
+        end
+        begin
+          beat(data, taken);
+          beat_idle();
+        end
+      join
+      if (!taken)
+        fail("beat after the START with clear not accepted");
+      note($sformatf("partial first write: beat taken %0d cycles after the START", last_beat_edge - start_at));
+      foreach (reached[p])
+        reached[p] = 0;
+      foreach (touched[w])
+        touched[w] = 0;
+      for (int n = 0; n < int'(first.e); n++) begin
+        reached[position_of(first, n)] = 1;
+        touched[position_of(first, n) / 8] = 1;
+      end
+
+      // lanes that no LLR reaches read the new pattern, not the stale 90
+      read(0);
+      for (int p = 0; p < 64; p++)
+        if (!reached[p])
+          expect_exact(p, pattern_at(first, p));
+      command_idle();
+      wait_reads();
+
+      // written whole and marked: another pattern shows only in untouched words
+      commit(later);
+      start_block(0);
+      read(0);
+      for (int p = 0; p < 64; p++)
+        if (!reached[p])
+          expect_exact(p, touched[p / 8] ? pattern_at(first, p) : pattern_at(later, p));
+      command_idle();
+      stream(beats_of(later), 0, LLR_SMALL);
+      read_buffer(later);
+      wait_reads();
+    endtask
+
     task test_directed();
       code_set_t full;
       code_set_t filler;
@@ -538,6 +884,15 @@
       read_buffer(second);
       wait_reads();
       note("pending and active sets done");
+
+      read_before_start();
+      note("READ in the cycle before START done");
+      cut_then_start();
+      note("START after a cut block done");
+      close_repeats();
+      note("close repeats done");
+      partial_after_clear();
+      note("partial first write after clear done");
     endtask
 
     function code_set_t broken_set(code_set_t base, int field);
