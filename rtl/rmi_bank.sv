@@ -234,11 +234,23 @@ module rmi_bank
 
   assign read_data = sram_read_data;
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
   // a clear or a read command follows every older write to its sram
-  clear_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_after_writes: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !clear || (!request_valid && !combine_valid));
 
-  read_after_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_after_writes: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !read_select || (!request_valid && !combine_valid));
 
 endmodule

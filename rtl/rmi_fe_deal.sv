@@ -183,8 +183,20 @@ module rmi_fe_deal (
     end
   end
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && reset_n) begin
       assert (taken == dealt)
         else $error("dealt slots differ between counts and ranks");
     end

@@ -76,8 +76,20 @@ module rmi_fe_queue (
     end
   end
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && reset_n) begin
       assert (!pop || head_valid)
         else $error("pop from an empty queue");
       assert (occupancy + {2'b00, push_first} + {2'b00, push_second} - {2'b00, pop} <= 3'(DEPTH))

@@ -291,14 +291,26 @@ module rmi_fe_row #(
     end
   end
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
   // an open carried word always continues at the pass's first position,
   // and the word indices agree with the rotated lanes
   always_ff @(posedge clk) begin
-    if (reset_n && packing && carry_valid) begin
+    if (checks_armed && reset_n && packing && carry_valid) begin
       assert (!carry_closed && carry_address == position[14:3] && consumed == 7'd0)
         else $error("carried word does not continue the row");
     end
-    if (reset_n && packing) begin
+    if (checks_armed && reset_n && packing) begin
       for (int k = 0; k <= WORDS; k++) begin
         assert (part_has[k] == (|part_mask[k]) && (!part_has[k] || part_full[k] == part_mask[k][7]))
           else $error("word index and lanes disagree");

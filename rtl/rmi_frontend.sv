@@ -591,9 +591,21 @@ module rmi_frontend (
     end
   end
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
   // a START finds the pipeline empty, apart from a beat taken at its own edge
   always_ff @(posedge clk) begin
-    if (reset_n && start_now) begin
+    if (checks_armed && reset_n && start_now) begin
       assert (!skid_valid && !port_keep && !deal_holding && !(|queue_valid) && !(|row_holding))
         else $error("START with writes outstanding");
     end

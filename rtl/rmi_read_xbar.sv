@@ -85,9 +85,21 @@ module rmi_read_xbar
     rdx_data <= rdx_data_d;
   end
 
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
   // every slice answers in step with the delay line
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (checks_armed && rst_n === 1'b1) begin
       slices_in_step: assert (rdo_valid == {SLICES{valid_pipe[SLICE_LATENCY-1]}});
     end
   end

@@ -246,17 +246,29 @@ module rmi_slice
     end
   end
 
-  one_lane_per_bank: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // assertions wait for seven reset cycles, because gate-level runs start every flop at random
+  logic [2:0] checks_count = 3'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !checks_armed) begin
+      checks_count <= checks_count + 3'd1;
+    end
+  end
+
+  assign checks_armed = &checks_count;
+
+  one_lane_per_bank: assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     bank_multiple == '0);
 
-  read_banks_apart: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  read_banks_apart: assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     !read_valid_q || read_first_bank != read_second_bank);
 
-  read_port_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  read_port_free: assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     (read_select & bank_busy) == '0);
 
   // the filler settings hold while a lane still has to take its pattern
-  fill_held: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  fill_held: assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
     (lane_valid_q == '0 && bank_pending == '0)
       || (fill_start == fill_start_q && fill_end == fill_end_q && fill_value == fill_value_q));
 
