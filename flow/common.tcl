@@ -8,32 +8,62 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/$design.tcl
 set_thread_count $threads
 
-# libraries
+# libraries: one corner, or several from the tree on, where repair must see slow and fast at once
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
-set lib_files {}
 foreach vt $vt_list {
-  set tag [string map {VT ""} $vt]
-  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  foreach group {AO OA SIMPLE} {
-    lappend lib_files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
-  }
-  lappend lib_files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  lappend lib_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
 set macro_lefs {}
-set macro_libs {}
 foreach macro $macros {
-  lassign $macro name lef lib
-  lappend macro_lefs [string map [list CORNER $corner] $lef]
-  lappend macro_libs [string map [list CORNER $corner] $lib]
+  lappend macro_lefs [lindex $macro 1]
 }
 
-foreach lib [concat $lib_files $macro_libs] {
-  read_liberty $lib
+proc library_files {corner} {
+  set files {}
+  foreach vt $::vt_list {
+    foreach group {AO OA SIMPLE} {
+      lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $::macros {
+    lappend files [string map [list CORNER $corner] [lindex $macro 2]]
+  }
+  return $files
+}
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach each $corners {
+    foreach lib [library_files $each] {
+      read_liberty -corner $each $lib
+    }
+  }
+} else {
+  foreach lib [library_files $corner] {
+    read_liberty $lib
+  }
 }
 
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+# timing behind the clock tree: propagated clocks and port budgets at the registers' mean arrival,
+# with the extra hold margin that some ports are repaired to
+proc read_timing {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_max_transition -clock_path $::clock_slew [all_clocks]
+  foreach {ports margin} $::port_hold_margin {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports -filter "direction == input" $ports]
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports -filter "direction == output" $ports]
+  }
+  set_dont_use $::dont_use
 }

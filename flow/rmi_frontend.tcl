@@ -7,9 +7,9 @@ source $flow_dir/top_plan.tcl
 set utilization 0.50
 set strip_for_top 1
 set core_margin 0.54
-# placement adds about 14% to the scan netlist's area in repair buffers and taps, and the
-# clock tree and hold buffers come later
-set growth_allowance 0.18
+# placement adds about 14% to the scan netlist's area in repair buffers and taps, and the clock
+# tree and hold buffers about 8% more
+set growth_allowance 0.26
 set site asap7sc7p5t
 set signal_layers {M2 M6}
 
@@ -44,3 +44,30 @@ set place_density 0.60
 # repair
 set setup_margin 0
 set report_paths 20
+
+# clock tree
+# 80 ps at the slow corner keeps the typical corner near 55 ps, under the 60 ps that sign-off allows
+set clock_layers {M4 M6}
+set clock_wire_layer M5
+set clock_slew 80
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_target $partition_clock_insertion
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_limit 6
+set tree_setup_margin 20
+# flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 10
+# the top holds the pass-through ports against its own tree, with no room outside the front end
+# for padding, so their hold is repaired here with this much more in hand (ps); the inputs need
+# most, because the port registers sit behind a clock gate whose branch is late at FF
+set port_hold_margin {{opd_* cmd_*} 28 {res_*} 6}
+
+# global route
+set route_adjustment 0.15
+set route_setup_margin 10
+
+# detailed route
+set route_threads 8
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

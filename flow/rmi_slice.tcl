@@ -7,9 +7,9 @@ set macros [list [list $sram $root/macros/$sram/$sram.lef $root/macros/$sram/${s
 set utilization 0.52
 set aspect_ratio [expr {84.0 / 125.0}]
 set core_margin 0.54
-# placement adds about 14% to the scan netlist's area in repair buffers and taps, and the
-# clock tree and hold buffers come later
-set growth_allowance 0.18
+# placement adds about 14% to the scan netlist's area in repair buffers and taps, and the clock
+# tree and hold buffers about 8% more
+set growth_allowance 0.28
 set site asap7sc7p5t
 set signal_layers {M2 M6}
 
@@ -46,3 +46,30 @@ set place_density 0.62
 # repair
 set setup_margin 0
 set report_paths 20
+
+# clock tree
+source $flow_dir/top_plan.tcl
+# 80 ps at the slow corner keeps the typical corner near 55 ps, under the 60 ps that sign-off allows
+set clock_layers {M4 M6}
+set clock_wire_layer M5
+set clock_slew 80
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_target $partition_clock_insertion
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_limit 6
+set sram_clock_lead 15
+set tree_setup_margin 20
+# flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 8
+set port_hold_margin {}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# global route
+set route_adjustment 0.15
+set route_setup_margin 10
+
+# detailed route
+set route_threads 8
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -45,3 +45,27 @@ set place_density 0.55
 # repair
 set setup_margin 0
 set report_paths 20
+
+# clock tree
+# 80 ps at the slow corner keeps the typical corner near 55 ps, under the 60 ps that sign-off allows
+set clock_layers {M4 M7}
+set clock_wire_layer M5
+set clock_slew 80
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_spacing 40
+set partition_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_target {}
+set tree_setup_margin 20
+set hold_margin 5
+set port_hold_margin {}
+
+# global route
+set route_adjustment 0.15
+set route_setup_margin 10
+
+# detailed route
+set route_threads 8
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -35,3 +35,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_arg[12]", "cmd_arg[13]", "cmd_arg[14]", "cmd_arg[15]"]
+reason = "READ takes its word address from cmd_arg[11:0] and START its clear flag from cmd_arg[0]; the upper argument bits are ignored, as the interface specifies"

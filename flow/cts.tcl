@@ -1,0 +1,356 @@
+source [file join [file dirname [info script]] common.tcl]
+read_db $build/8_placed.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+file mkdir $build/reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# clock wires on the upper layers, and estimated as such; the slew aim is met at the slow corner
+# with room for the typical corner's limit at sign-off
+set_routing_layers -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_transition -clock_path $clock_slew [all_clocks]
+
+# memories leave the clock net while the tree is built, and are hung on it afterwards
+set memory_clocks {}
+if {$macro_plan eq "bank_rows"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} {
+      continue
+    }
+    foreach pin {clk0 clk1} {
+      [$inst findITerm $pin] disconnect
+    }
+    lappend memory_clocks $inst
+  }
+}
+
+# top: a trunk from the clock pin on the west edge along the band to the head of the column,
+# where the tree starts
+if {$macro_plan eq "partitions"} {
+  set port [$block findBTerm clk]
+  set source [$port getNet]
+  set loads [$source getITerms]
+  set box [$port getBBox]
+  set trunk_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set head_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+  set stages [expr {int(ceil(($head_x - [$box xMax]) / 1000.0 / $trunk_spacing))}]
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_trunk_buffer_$stage]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[$box xMax] + ($head_x - [$box xMax]) * $stage / $stages}] $trunk_y
+    $buffer setPlacementStatus PLACED
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  detailed_placement
+  # the trunk stays where it was put; the tree is built from its last net
+  set_dont_touch [get_cells clock_trunk_buffer_*]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set_dont_touch [get_nets clock_trunk_$stage]
+  }
+}
+
+# the tree builder takes the trunk's buffers as the design's own and starts below them
+clock_tree_synthesis -buf_list $clock_buffers
+
+# tree helpers: the buffers of the free-running tree, the registers that drive a net through
+# buffers and inverters alone, and the slow corner's clock arrival at an instance's pin
+proc tree_buffers {net} {
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
+}
+
+proc launching_registers {net {depth 6}} {
+  set found {}
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend found $inst
+    } elseif {[is_repeater $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend found {*}[launching_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival $inst CLK]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# a buffer of its own for the clock pins of one instance, fed from the free-running tree at the
+# stage whose arrival comes nearest the aim: the feed starts at the given net and climbs the
+# tree towards its root, short of the trunk, while the pins are late
+proc hang_on_tree {inst pins master name start target} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set feed $start
+  set tried {}
+  while {1} {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [clock_arrival $inst [lindex $pins 0]]
+    lappend tried [list [expr {abs($arrival - $target)}] $feed $arrival]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::clock_buffers} {
+        set driver [$iterm getInst]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    if {$arrival <= $target || $driver eq "" || [[[$driver findITerm A] getNet] isDoNotTouch]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  lassign [lindex [lsort -real -index 0 $tried] 0] - feed arrival
+  [$buffer findITerm A] connect $feed
+  puts [format "%s clock %.1f ps, aim %.1f ps" [$inst getName] $arrival $target]
+  return $arrival
+}
+
+read_timing
+estimate_parasitics -placement
+set clock_net [[$block findBTerm clk] getNet]
+
+# memories: each is clocked a little ahead of the registers that drive its pins, so that its
+# 50 ps hold is met with less padding; the feed starts at the input of the nearest leaf
+set index 0
+foreach inst $memory_clocks {
+  set launch {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && ![string match clk* [[$iterm getMTerm] getName]]} {
+      lappend launch {*}[launching_registers [$iterm getNet]]
+    }
+  }
+  set launch [lsort -unique $launch]
+  set target [expr {($launch eq "" ? [mean_clock_arrival clk SS] : [mean_arrival $launch]) - $sram_clock_lead}]
+
+  lassign [[$inst findITerm clk0] getAvgXY] - pin_x pin_y
+  set nearest ""
+  foreach buffer [tree_buffers $clock_net] {
+    set sinks 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        incr sinks
+      }
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$sinks > 0 && ($nearest eq "" || $distance < $best)} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  hang_on_tree $inst {clk0 clk1} $sram_clock_buffer memory_clock_$index [[$nearest findITerm A] getNet] $target
+  incr index
+}
+
+# top: the tree builder balances a partition's pin against the earliest of its registers, as
+# its view gives it. A net from a port straight to a partition's pin gets no padding, which
+# could only stand beyond the partition and would take the net across it twice, so such a
+# partition is held on both sides of its pass-through pins (port to pin, pin to port) by the
+# margin that it was built with. Each partition is therefore fed where the worst hold at those
+# pins, or at all its pins if it has none, is best: as built, or behind a buffer of its own, of
+# one of a few sizes, at a stage nearer the root
+proc worst_hold {inst} {
+  set worst 1e9
+  set fixed 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      set fixed 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$fixed && ![[$iterm getNet] isDoNotTouch]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+    set slack [get_property [get_pins [$inst getName]/$name] slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {$macro_plan eq "partitions"} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set start [$pin getNet]
+    set tried [list [list [worst_hold $inst] "" ""]]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $partition_clock_buffers 0]] [$inst getName]_clock_buffer]
+    set net [odb::dbNet_create $block [$inst getName]_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$pin getAvgXY] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $start
+    while {$feed ne ""} {
+      [$buffer findITerm A] connect $feed
+      foreach master $partition_clock_buffers {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        lappend tried [list [worst_hold $inst] $feed $master]
+      }
+      [$buffer findITerm A] disconnect
+      set next ""
+      foreach iterm [$feed getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_buffers
+            && ![[[$driver findITerm A] getNet] isDoNotTouch]} {
+          set next [[$driver findITerm A] getNet]
+        }
+      }
+      set feed $next
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $tried] 0] hold feed master
+    if {$feed eq ""} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $pin connect $start
+    } else {
+      $buffer swapMaster [$db findMaster $master]
+      [$buffer findITerm A] connect $feed
+    }
+    estimate_parasitics -placement
+    puts [format "%s: worst hold at its pins %.1f ps, %s" [$inst getName] $hold \
+      [expr {$feed eq "" ? "fed as built" : "fed behind its own buffer"}]]
+    incr index
+  }
+}
+
+if {$index > 0} {
+  detailed_placement
+}
+
+# partitions: the tree is lengthened at its root to the insertion that the top plans for
+estimate_parasitics -placement
+if {$clock_target ne ""} {
+  set mean [mean_clock_arrival clk SS]
+  set step 20.0
+  set pads 0
+  while {$mean + $step / 2 < $clock_target} {
+    if {$pads == $clock_pad_limit} {
+      error [format "tree at %.1f ps after %d pad buffers, short of the %.1f ps target" $mean $pads $clock_target]
+    }
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_ports clk]]] -buffer_cell $clock_pad_buffer \
+      -buffer_name clock_pad_buffer -net_name clock_pad
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean_clock_arrival clk SS]
+    set step [expr {$mean - $before}]
+    incr pads
+  }
+  puts [format "clock insertion %.1f ps at SS with %d pad buffers (target %.1f ps)" $mean $pads $clock_target]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# repairs with the tree in place, at both corners
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $build/reports/cts_clock.rpt
+report_clock_skew -digits 1 >> $build/reports/cts_clock.rpt
+report_clock_skew -hold -digits 1 >> $build/reports/cts_clock.rpt
+foreach scene $corners {
+  puts [format "mean clock arrival at %s: %.1f ps" $scene [mean_clock_arrival clk $scene]]
+}
+foreach scene $corners {
+  report_checks -path_delay max -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/cts_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/cts_hold_$scene.rpt
+}
+report_worst_slack -max > $build/reports/cts_summary.rpt
+report_worst_slack -min >> $build/reports/cts_summary.rpt
+report_tns >> $build/reports/cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/cts_summary.rpt
+report_design_area >> $build/reports/cts_summary.rpt
+report_cell_usage >> $build/reports/cts_summary.rpt
+
+save_stage 9_cts

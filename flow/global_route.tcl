@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+read_db $build/9_cts.odb
+read_timing
+file mkdir $build/reports
+
+# a route that ends with overflow stops the flow here
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+
+# repairs on the global routes, at both corners
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+check_placement
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+foreach scene $corners {
+  report_checks -path_delay max -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/grt_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/grt_hold_$scene.rpt
+}
+report_worst_slack -max > $build/reports/grt_summary.rpt
+report_worst_slack -min >> $build/reports/grt_summary.rpt
+report_tns >> $build/reports/grt_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/grt_summary.rpt
+report_design_area >> $build/reports/grt_summary.rpt
+report_cell_usage >> $build/reports/grt_summary.rpt
+
+save_stage 10_grt
