@@ -12,6 +12,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/logcheck.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
@@ -36,6 +37,14 @@ early: place-rmi_slice synth-rmi_frontend synth-rmi_top
 check-floorplan-bad: $(PNR_BUILD)/rmi_slice/8_placed.odb
 	python3 tests/cases/misplace_pin.py $(PNR_BUILD)/rmi_slice/8_placed.def > $(PNR_BUILD)/rmi_slice/bad_pins.def
 	! DESIGN=rmi_slice DEF=$(PNR_BUILD)/rmi_slice/bad_pins.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# every level to GDS, then the sign-off command on each level, partitions first,
+# and the project's own checks; every level is judged even when one fails
+signoff: layout
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml || status=1; done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

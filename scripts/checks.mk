@@ -1,0 +1,173 @@
+PNR_BUILD ?= build/pnr
+OPENROAD ?= openroad
+STA ?= sta
+PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+CHECK_LEVELS = rmi_slice rmi_frontend rmi_top
+CHECK_PARTITIONS = rmi_slice rmi_frontend
+CHECK_SLEW_CORNERS = SS TT FF
+CHECK_FLAT_CORNERS = SS FF
+CHECK_MODES = func shift
+CHECK_SRAM_MODEL = macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v
+
+export PNR_BUILD CHECKS_BUILD
+
+# each level's stitched netlist and clock-tree layout, the latest stage first
+check_netlist = $(firstword $(wildcard $(PNR_BUILD)/$(1)/final.v) $(PNR_BUILD)/$(1)/8_placed.v)
+check_layout = $(firstword $(wildcard $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/9_cts.def) $(PNR_BUILD)/$(1)/9_cts.def)
+
+# a run passes only on its script's own verdict line, so that a crash or an early
+# exit fails. Everything but the tools' banners and Liberty warnings is shown.
+CHECK_NOISE = ^(\[INFO|OpenROAD|OpenSTA|Features|This program|Components|License|This is free|under certain|$$)|STA-1212|ORD-2011|Warning 1212|Warning 198
+check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2); \
+	[ $$status -eq 0 ] && grep -qx '$(3): pass' $(2)
+
+.PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-clock-slew check-clock-slew-bad \
+	check-hierarchy-clock check-hierarchy-clock-bad check-flat-timing check-flat-timing-bad \
+	check-flat-timing-placed check-targets check-targets-bad
+
+# every check runs to its end and reports, even after another has failed
+CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets
+checks checks-bad:
+	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS)),$(CHECKS)); do \
+	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
+	done; exit $$status
+
+# scan shift
+
+$(CHECKS_BUILD)/scan/cells.v: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# scan_shift(level, netlist, folder, netlists below it): trace the chains, then shift through them
+scan_shift = mkdir -p $(3) && \
+	{ $(call check_run,DESIGN=$(1) NETLIST=$(2) OUT=$(3) CHAIN_DIR=$(CHECKS_BUILD)/scan \
+	  $(OPENROAD) -no_init -exit scripts/scan_trace.tcl,$(3)/trace.log,scan_trace); } && \
+	printf '%s\n' $(abspath $(CHECKS_BUILD)/scan/cells.v $(CHECK_SRAM_MODEL) $(4) $(2) scripts/scan_shift_tb.sv) \
+	  > $(3)/files.f && \
+	{ $(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk scan-shift-sim SCAN_DIR=$(3); status=$$?; \
+	  grep -E '^chain [0-9]+: [0-9]+ flops|SCAN|ERROR' $(3)/shift.log; \
+	  [ $$status -eq 0 ] && tail -n 5 $(3)/shift.log | grep -q '^SCAN PASS'; }
+
+define check_scan_level
+check-scan-shift-$(1): $(CHECKS_BUILD)/scan/cells.v $(if $(filter rmi_top,$(1)),$(foreach partition,$(CHECK_PARTITIONS),check-scan-shift-$(partition)))
+	@echo "== scan shift of $(1) on $$(call check_netlist,$(1))"
+	@$$(call scan_shift,$(1),$$(call check_netlist,$(1)),$(CHECKS_BUILD)/scan/$(1),$(if $(filter rmi_top,$(1)),$$(foreach partition,$(CHECK_PARTITIONS),$$(call check_netlist,$$(partition)))))
+.PHONY: check-scan-shift-$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_level,$(level))))
+
+check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
+
+# two scan inputs exchanged, which the trace sees, and one scan enable tied low, which only the shift sees
+check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
+	@for fault in swap enable; do \
+	  folder=$(CHECKS_BUILD)/scan_bad/$$fault; rm -rf $$folder; mkdir -p $$folder; \
+	  echo "== scan shift of rmi_slice with a fault ($$fault)"; \
+	  $(PYTHON) tests/cases/scan_fault.py $$fault $(call check_netlist,rmi_slice) $$folder/rmi_slice.v || exit 1; \
+	  if $(call scan_shift,rmi_slice,$$folder/rmi_slice.v,$$folder); then \
+	    echo "check-scan-shift-bad: the $$fault fault was not found"; exit 1; \
+	  fi; \
+	  grep -q -E '^FAIL|SCAN FAIL' $$folder/trace.log $$folder/shift.log 2>/dev/null || \
+	    { echo "check-scan-shift-bad: the run failed without a finding"; exit 1; }; \
+	done
+	@echo "check-scan-shift-bad: every fault was found"
+
+# clock slew
+
+define check_slew_run
+check-clock-slew-$(1)-$(2)-$(3):
+	@mkdir -p $(CHECKS_BUILD)/slew
+	@$$(call check_run,DESIGN=$(1) CORNER=$(2) MODE=$(3) LAYOUT=$$(call check_layout,$(1)) \
+	  $(OPENROAD) -no_init -exit scripts/clock_slew.tcl,$(CHECKS_BUILD)/slew/$(1)_$(2)_$(3).log,clock_slew)
+.PHONY: check-clock-slew-$(1)-$(2)-$(3)
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_SLEW_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	$(eval $(call check_slew_run,$(level),$(corner),$(mode))))))
+
+check-clock-slew: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_SLEW_CORNERS),$(foreach mode,$(CHECK_MODES),\
+	check-clock-slew-$(level)-$(corner)-$(mode))))
+
+# the slice's layout with every clock-tree buffer cut to BUFx2
+check-clock-slew-bad:
+	@mkdir -p $(CHECKS_BUILD)/slew_bad
+	$(PYTHON) tests/cases/weak_clock.py $(call check_layout,rmi_slice) $(CHECKS_BUILD)/slew_bad/rmi_slice.def
+	@if $(call check_run,DESIGN=rmi_slice CORNER=TT MODE=func LAYOUT=$(CHECKS_BUILD)/slew_bad/rmi_slice.def \
+	  $(OPENROAD) -no_init -exit scripts/clock_slew.tcl,$(CHECKS_BUILD)/slew_bad/rmi_slice_TT_func.log,clock_slew); then \
+	  echo "check-clock-slew-bad: the weak clock driver was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL worst clock slew' $(CHECKS_BUILD)/slew_bad/rmi_slice_TT_func.log
+	@echo "check-clock-slew-bad: the weak clock driver was found"
+
+# flat timing across the hierarchy
+
+define check_flat_run
+check-flat-timing-$(1)-$(2):
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@$$(call check_run,CORNER=$(1) MODE=$(2) $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat/timing_$(1)_$(2).log,flat_timing)
+.PHONY: check-flat-timing-$(1)-$(2)
+endef
+$(foreach corner,$(CHECK_FLAT_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call check_flat_run,$(corner),$(mode)))))
+
+check-flat-timing: $(foreach corner,$(CHECK_FLAT_CORNERS),$(foreach mode,$(CHECK_MODES),check-flat-timing-$(corner)-$(mode)))
+
+# the same on placed netlists with parasitics estimated from placement, asked for by name
+$(CHECKS_BUILD)/flat/estimate/%.spef: $(PNR_BUILD)/%/8_placed.def
+	@mkdir -p $(dir $@)
+	@$(call check_run,DESIGN=$* LAYOUT=$< SPEF_OUT=$@ $(OPENROAD) -no_init -exit scripts/estimate_spef.tcl,$@.log,estimate_spef)
+
+check-flat-timing-placed: $(foreach level,$(CHECK_LEVELS),$(CHECKS_BUILD)/flat/estimate/$(level).spef)
+	@for corner in $(CHECK_FLAT_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call check_run,FLAT_SOURCE=placed CORNER=$$corner MODE=$$mode $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat/placed_$${corner}_$$mode.log,flat_timing) || failed=1; \
+	done; done; exit $${failed:-0}
+
+# a routed run must refuse to time without the parasitics of every level
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_BUILD)/flat_bad/signoff $(CHECKS_BUILD)/flat_bad/pnr
+	@for level in $(CHECK_LEVELS); do \
+	  mkdir -p $(CHECKS_BUILD)/flat_bad/pnr/$$level; \
+	  ln -sf $(abspath $(PNR_BUILD))/$$level/final.v $(CHECKS_BUILD)/flat_bad/pnr/$$level/final.v; \
+	done
+	@if $(call check_run,PNR_BUILD=$(CHECKS_BUILD)/flat_bad/pnr SIGNOFF_BUILD=$(CHECKS_BUILD)/flat_bad/signoff \
+	  CORNER=SS MODE=func $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_bad/timing.log,flat_timing); then \
+	  echo "check-flat-timing-bad: timed without parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL no extracted SPEF' $(CHECKS_BUILD)/flat_bad/timing.log
+	@echo "check-flat-timing-bad: refused to time without parasitics"
+
+# clock arrival across the hierarchy
+
+define check_hierarchy_run
+check-hierarchy-clock-$(1):
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@$$(call check_run,CORNER=$(1) MODE=func $(STA) -no_init -exit scripts/hierarchy_clock.tcl,$(CHECKS_BUILD)/flat/clock_$(1).log,hierarchy_clock)
+.PHONY: check-hierarchy-clock-$(1)
+endef
+$(foreach corner,$(CHECK_FLAT_CORNERS),$(eval $(call check_hierarchy_run,$(corner))))
+
+check-hierarchy-clock: $(foreach corner,$(CHECK_FLAT_CORNERS),check-hierarchy-clock-$(corner))
+
+# the top's netlist with 24 buffers in front of one slice's clock pin
+check-hierarchy-clock-bad:
+	@mkdir -p $(CHECKS_BUILD)/flat_bad
+	$(PYTHON) tests/cases/late_slice_clock.py $(PNR_BUILD)/rmi_top/final.v $(CHECKS_BUILD)/flat_bad/rmi_top.v u_slice0
+	@if $(call check_run,FLAT_NETLIST_rmi_top=$(CHECKS_BUILD)/flat_bad/rmi_top.v CORNER=FF $(STA) -no_init -exit scripts/hierarchy_clock.tcl,$(CHECKS_BUILD)/flat_bad/clock.log,hierarchy_clock); then \
+	  echo "check-hierarchy-clock-bad: the late slice clock was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL.*worst skew.*u_slice0/.*pairs over the bar' $(CHECKS_BUILD)/flat_bad/clock.log
+	@echo "check-hierarchy-clock-bad: the late slice clock was found"
+
+# targets that sign-off does not measure
+
+check-targets:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_run,$(PYTHON) scripts/targets.py,$(CHECKS_BUILD)/targets.log,targets)
+
+# a copy of the slice's netlist with half of its LVT cells made SLVT
+check-targets-bad:
+	@mkdir -p $(CHECKS_BUILD)/targets_bad
+	$(PYTHON) tests/cases/slvt_swap.py $(call check_netlist,rmi_slice) $(CHECKS_BUILD)/targets_bad/rmi_slice.v
+	@if $(call check_run,$(PYTHON) scripts/targets.py --netlist rmi_slice=$(CHECKS_BUILD)/targets_bad/rmi_slice.v,$(CHECKS_BUILD)/targets_bad/targets.log,targets); then \
+	  echo "check-targets-bad: the SLVT share was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL rmi_slice: SLVT' $(CHECKS_BUILD)/targets_bad/targets.log
+	@echo "check-targets-bad: the SLVT share was found"

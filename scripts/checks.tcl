@@ -1,0 +1,100 @@
+set check_name check
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+proc finish {} {
+  if {[llength $::failures] > 0} {
+    puts "$::check_name: [llength $::failures] miss(es)"
+    exit 1
+  }
+  puts "$::check_name: pass"
+  exit 0
+}
+proc stop {message} {
+  fail $message
+  finish
+}
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+  return $::env($name)
+}
+proc need_file {path} {
+  if {![file exists $path] || [file size $path] == 0} {
+    stop "missing or empty $path"
+  }
+  return $path
+}
+proc optional {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform [need FLOW_HOME]/platforms/asap7
+set pnr_build [optional PNR_BUILD $root/build/pnr]
+set sram rmi_sram_1r1w_128x64
+set partitions {rmi_frontend rmi_slice}
+
+# kit views
+proc tech_lef {} {
+  return [need_file $::platform/lef/asap7_tech_1x_201209.lef]
+}
+proc cell_lefs {} {
+  set lefs {}
+  foreach vt {L SL} {
+    lappend lefs [need_file $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  return $lefs
+}
+proc cell_libs {corner} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      lappend libs [need_file $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
+    }
+    lappend libs [need_file $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+    lappend libs [need_file $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  }
+  return $libs
+}
+
+# the memory has one typical view, read at every corner
+proc sram_lef {} {
+  return [need_file $::root/macros/$::sram/$::sram.lef]
+}
+proc sram_lib {} {
+  return [need_file $::root/macros/$::sram/${::sram}_tt.lib]
+}
+
+# extracted parasitics of a level at one corner: sign-off's, else the flow's own, and
+# neither when older than the layout that they should describe
+proc extracted_spef {design corner layout} {
+  set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]
+  set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/$design/parasitics/*.spef] "*$corner*"]
+  set candidates {}
+  if {[llength $found] == 1} {
+    lappend candidates [list [lindex $found 0] "sign-off's extraction"]
+  }
+  lappend candidates [list $::pnr_build/$design/final.spef "the flow's extraction"]
+  foreach candidate $candidates {
+    set spef [lindex $candidate 0]
+    if {[file exists $spef] && [file size $spef] > 0} {
+      if {[file mtime $spef] < [file mtime $layout]} {
+        puts "note: $spef is older than $layout and is not used"
+        continue
+      }
+      return $candidate
+    }
+  }
+  return {}
+}

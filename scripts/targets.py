@@ -1,0 +1,165 @@
+import argparse
+import json
+import os
+import pathlib
+import re
+import sys
+
+PARTITIONS = ("rmi_slice", "rmi_frontend")
+LEVELS = PARTITIONS + ("rmi_top",)
+COPIES = {"rmi_slice": 4, "rmi_frontend": 1, "rmi_top": 1}
+MACROS = {"rmi_sram_1r1w_128x64", "rmi_slice", "rmi_frontend"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+SLVT_LIMIT = 35.0
+HOLD_LIMIT = 10.0
+IR_LIMIT = 3.0
+CELL_ESTIMATE = 111000
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", default=".")
+parser.add_argument("--revision", choices=("A0", "B0"), default="A0")
+parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
+arguments = parser.parse_args()
+root = pathlib.Path(arguments.root)
+pnr_build = pathlib.Path(os.environ.get("PNR_BUILD", root / "build/pnr"))
+signoff_build = pathlib.Path(os.environ.get("SIGNOFF_BUILD", root / "build/signoff"))
+platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def finish():
+    if failures:
+        print(f"targets: {len(failures)} miss(es)")
+        sys.exit(1)
+    print("targets: pass")
+    sys.exit(0)
+
+
+# cell areas from the LEF views
+areas = {}
+for path in [platform / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]:
+    if not path.exists():
+        fail(f"missing {path}")
+        finish()
+    for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s+SIZE ([\d.]+) BY ([\d.]+) ;", path.read_text(), re.M | re.S):
+        areas[name] = float(width) * float(height)
+
+
+# every statement of the module is a declaration, an assignment or an instance
+def read_netlist(path, level):
+    text = path.read_text()
+    body = re.search(r"^module\s+" + level + r"\b.*?;(.*)^endmodule\b", text, re.M | re.S)
+    if body is None:
+        fail(f"no module {level} in {path}")
+        return None
+    masters = {}
+    for statement in re.sub(r"//[^\n]*", "", body.group(1)).split(";"):
+        statement = " ".join(statement.split())
+        if not statement or re.match(r"(input|output|inout|wire|assign)\b", statement):
+            continue
+        instance = re.match(r"(\w+) (\\\S+|\w+) \(", statement)
+        if instance is None:
+            fail(f"{path}: cannot read '{statement[:80]}'")
+            return None
+        masters.setdefault(instance.group(1), []).append(instance.group(2).lstrip("\\"))
+    return masters
+
+
+def netlist_of(level):
+    for given in arguments.netlist:
+        name, _, path = given.partition("=")
+        if name == level:
+            return pathlib.Path(path), "given"
+    for name, stage in (("final.v", "final"), ("8_placed.v", "placed")):
+        path = pnr_build / level / name
+        if path.exists():
+            return path, stage
+    return None, None
+
+
+figures = {}
+print(f"{'level':<14}{'netlist':<9}{'cells':>8}{'SLVT':>8}{'hold buffers':>14}{'hold area':>11}{'IR drop':>9}")
+for level in LEVELS:
+    path, stage = netlist_of(level)
+    if path is None:
+        fail(f"no netlist of {level} in {pnr_build / level}")
+        continue
+    masters = read_netlist(path, level)
+    if masters is None:
+        continue
+    cells = slvt = holds = 0
+    area = hold_area = 0.0
+    for master, names in masters.items():
+        if master in MACROS or PHYSICAL.match(master):
+            continue
+        if master not in areas:
+            fail(f"{level}: no LEF view of {master}")
+            continue
+        cells += len(names)
+        area += areas[master] * len(names)
+        if master.endswith("_ASAP7_75t_SL"):
+            slvt += len(names)
+        hold = [name for name in names if HOLD_BUFFER.match(name) or master.startswith("HB")]
+        holds += len(hold)
+        hold_area += areas[master] * len(hold)
+    if cells == 0:
+        fail(f"{level}: no cells counted in {path}")
+        continue
+
+    report = signoff_build / level / "report.json"
+    ir_drop = None
+    if report.exists():
+        ir_drop = json.loads(report.read_text()).get("figures", {}).get("ir_drop_pct")
+    figures[level] = dict(stage=stage, cells=cells, slvt=100.0 * slvt / cells,
+                          holds=holds, hold=100.0 * hold_area / area, ir=ir_drop)
+    shown = "not run" if ir_drop is None else f"{ir_drop:.2f}%"
+    print(f"{level:<14}{stage:<9}{cells:>8}{figures[level]['slvt']:>7.1f}%{holds:>14}"
+          f"{figures[level]['hold']:>10.2f}%{shown:>9}")
+
+# SLVT share and hold-buffer area at each level
+for level, figure in figures.items():
+    text = f"{level}: SLVT {figure['slvt']:.1f}% of {figure['cells']} cells (limit {SLVT_LIMIT:.0f}%)"
+    if figure["slvt"] > SLVT_LIMIT:
+        fail(text)
+    else:
+        print(f"ok   {text}")
+    text = (f"{level}: hold buffers {figure['hold']:.2f}% of cell area ({figure['holds']} cells), "
+            f"{arguments.revision}")
+    if arguments.revision == "B0" and figure["hold"] > HOLD_LIMIT:
+        fail(f"{text}, limit {HOLD_LIMIT:.0f}%")
+    elif arguments.revision == "B0":
+        print(f"ok   {text}, limit {HOLD_LIMIT:.0f}%")
+    else:
+        print(f"ok   {text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0)")
+
+# cell count of the whole design
+if all(level in figures for level in LEVELS):
+    total = sum(COPIES[level] * figures[level]["cells"] for level in LEVELS)
+    parts = " + ".join(f"{COPIES[level]} x {figures[level]['cells']}" for level in LEVELS)
+    print(f"ok   design: {total} cells ({parts}), {100.0 * total / CELL_ESTIMATE:.0f}% of the "
+          f"estimate of {CELL_ESTIMATE}")
+else:
+    fail("the design's cells cannot be counted without every level")
+
+# IR drop: the top's own plus the worst partition's
+if all(level in figures and figures[level]["ir"] is not None for level in LEVELS):
+    worst = max(PARTITIONS, key=lambda level: figures[level]["ir"])
+    total = figures["rmi_top"]["ir"] + figures[worst]["ir"]
+    text = (f"IR drop {total:.2f}% (rmi_top {figures['rmi_top']['ir']:.2f}% + {worst} "
+            f"{figures[worst]['ir']:.2f}%), limit {IR_LIMIT:.0f}%")
+    if total > IR_LIMIT:
+        fail(text)
+    else:
+        print(f"ok   {text}")
+else:
+    missing = [level for level in LEVELS if level not in figures or figures[level]["ir"] is None]
+    fail(f"IR drop not measured: no sign-off ir_drop_pct for {', '.join(missing)}")
+
+finish()
