@@ -41,3 +41,10 @@ sim-poppy-reset: sim-files
 xprop: sim-files
 	$(SIM_RUN) --seed $(SIM_SEED) --no-assert +test=xprop +period_ns=1.0 > $(SIM_BUILD)/xprop.log 2>&1
 	$(call SIM_VERDICT,$(SIM_BUILD)/xprop.log)
+
+# scan shift of a stitched netlist, from unknown flop states with the
+# specify blocks off. SCAN_DIR holds the file list and the chain tables.
+.PHONY: scan-shift-sim
+scan-shift-sim:
+	$(SIM) sim -f $(SCAN_DIR)/files.f -I$(SCAN_DIR) --top scan_shift_tb -nospecify --timescale 1ns/10ps \
+	  --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SCAN_DIR)/shift.log 2>&1
