@@ -638,6 +638,79 @@
       wait_reads();
     endtask
 
+    // Qm 8 rows that meet the filler start with two words open, so the
+    // second word is carried closed and written out after the row has jumped
+    task filler_carries();
+      for (int row = 0; row < 8; row++) begin
+        code_set_t s = make_set(128, 8, 3, 400, 16 * row + 9, 20, 8'h5A);
+        commit(s);
+        run_block(s, 1, 0, LLR_FULL);
+      end
+    endtask
+
+    // one LLR into a word of each bank whose other lanes are filler at 127,
+    // with 100 in every lane of the beat; the ignored lanes must not be
+    // counted as saturating additions
+    task ignored_lanes();
+      logic [511:0] data;
+      bit taken;
+
+      for (int lane = 0; lane < 64; lane++)
+        data[8*lane +: 8] = 8'd100;
+      for (int bank = 0; bank < 8; bank++) begin
+        int word = 4 * bank + bank % 4;
+        code_set_t s = make_set(1, 1, 8 * word, 4096, 8 * word + 1, 7, 8'h7F);
+        commit(s);
+        start_block(1);
+        command_idle();
+        beat(data, taken);
+        beat_idle();
+        if (!taken)
+          fail("beat of the one-LLR block not accepted");
+        read(word);
+        command_idle();
+        wait_reads();
+        snapshot_wait();
+        apb_expect(REG_SATS, 32'd0);
+      end
+    endtask
+
+    // edges from the last beat's acceptance to cmd_ready
+    task last_beat_to_ready(code_set_t s, output int edges);
+      commit(s);
+      start_block(1);
+      command_idle();
+      stream(beats_of(s), 0, LLR_SMALL);
+      wait_cmd_ready(64);
+      edges = int'(cycle - last_beat_edge);
+      read_buffer(s);
+      wait_reads();
+    endtask
+
+    // each pair writes the same words and differs only where rows beyond Qm
+    // would have met a wrap or the filler, so cmd_ready must rise after the
+    // same number of edges in both
+    task rows_beyond_qm();
+      code_set_t plain[3];
+      code_set_t crossed[3];
+      int plain_edges;
+      int crossed_edges;
+
+      plain[0] = make_set(64, 1, 0, 600, 0, 0, 0);
+      crossed[0] = make_set(64, 1, 0, 80, 64, 8, 8'h21);
+      plain[1] = make_set(128, 2, 0, 600, 0, 0, 0);
+      crossed[1] = make_set(128, 2, 0, 140, 128, 4, 8'h22);
+      plain[2] = make_set(256, 4, 0, 900, 0, 0, 0);
+      crossed[2] = make_set(256, 4, 0, 264, 256, 2, 8'h24);
+      foreach (plain[i]) begin
+        last_beat_to_ready(plain[i], plain_edges);
+        last_beat_to_ready(crossed[i], crossed_edges);
+        if (crossed_edges != plain_edges)
+          fail($sformatf("cmd_ready rose %0d edges after the last beat of %s, but %0d after that of %s",
+                         crossed_edges, set_text(crossed[i]), plain_edges, set_text(plain[i])));
+      end
+    endtask
+
     task test_directed();
       code_set_t full;
       code_set_t filler;
@@ -893,6 +966,12 @@
       note("close repeats done");
       partial_after_clear();
       note("partial first write after clear done");
+      filler_carries();
+      note("closed carries at the filler done");
+      ignored_lanes();
+      note("ignored lanes and saturation count done");
+      rows_beyond_qm();
+      note("rows beyond Qm done");
     endtask
 
     function code_set_t broken_set(code_set_t base, int field);
