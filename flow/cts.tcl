@@ -207,30 +207,13 @@ foreach inst $memory_clocks {
   incr index
 }
 
-# top: the tree builder balances a partition's pin against the earliest of its registers, as
-# its view gives it. A net from a port straight to a partition's pin gets no padding, which
-# could only stand beyond the partition and would take the net across it twice, so such a
-# partition is held on both sides of its pass-through pins (port to pin, pin to port) by the
-# margin that it was built with. Each partition is therefore fed where the worst hold at those
-# pins, or at all its pins if it has none, is best: as built, or behind a buffer of its own, of
-# one of a few sizes, at a stage nearer the root
+# top: the tree builder balances a partition's pin against the earliest register in its view,
+# so each partition is fed where the worst hold at its pins is best: as built, or behind a
+# buffer of its own, of one of a few sizes, at a stage nearer the root
 proc worst_hold {inst} {
   set worst 1e9
-  set fixed 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
-      set fixed 1
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {$fixed && ![[$iterm getNet] isDoNotTouch]} {
-      continue
-    }
-    set name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
-    set slack [get_property [get_pins [$inst getName]/$name] slack_min]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_min]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
     }
@@ -238,22 +221,19 @@ proc worst_hold {inst} {
   return $worst
 }
 
+# candidates are judged on global routes, since placement estimates read the top's deeper
+# tree about 15 ps slower against the partitions than the routed layout does
 if {$macro_plan eq "partitions"} {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-      $net setDoNotTouch 1
-    }
-  }
-
+  global_route -allow_congestion
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set pin [$inst findITerm clk]
     set start [$pin getNet]
+    estimate_parasitics -global_routing
     set tried [list [list [worst_hold $inst] "" ""]]
+    global_route -start_incremental
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $partition_clock_buffers 0]] [$inst getName]_clock_buffer]
     set net [odb::dbNet_create $block [$inst getName]_clock]
     $net setSigType CLOCK
@@ -262,15 +242,21 @@ if {$macro_plan eq "partitions"} {
     lassign [$pin getAvgXY] - x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    detailed_placement
+    global_route -end_incremental
     set feed $start
     while {$feed ne ""} {
-      [$buffer findITerm A] connect $feed
       foreach master $partition_clock_buffers {
+        global_route -start_incremental
+        [$buffer findITerm A] connect $feed
         $buffer swapMaster [$db findMaster $master]
-        estimate_parasitics -placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
         lappend tried [list [worst_hold $inst] $feed $master]
+        global_route -start_incremental
+        [$buffer findITerm A] disconnect
+        global_route -end_incremental
       }
-      [$buffer findITerm A] disconnect
       set next ""
       foreach iterm [$feed getITerms] {
         set driver [$iterm getInst]

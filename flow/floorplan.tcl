@@ -34,13 +34,13 @@ puts [format "cells %.1f um2, scan growth %.1f um2" $cell_area $scan_growth]
 set site_width 0.054
 set row_height 0.270
 if {$macro_plan eq "partitions"} {
-  # top: the front-end strip across the north, the band below it, and the slices two by
+  # top: the front-end strip across the north under a few rows, the band below it, and the slices two by
   # two on either side of the column, widened to the planned aspect ratio
   set front_width [expr {[[$db findMaster rmi_frontend] getWidth] / 1000.0}]
   set front_height [expr {[[$db findMaster rmi_frontend] getHeight] / 1000.0}]
   set slice_width [expr {[[$db findMaster rmi_slice] getWidth] / 1000.0}]
   set slice_height [expr {[[$db findMaster rmi_slice] getHeight] / 1000.0}]
-  set core_height [expr {$front_height + $band_height + 2 * $slice_height + $slice_channel + $south_margin}]
+  set core_height [expr {$north_strip + $front_height + $band_height + 2 * $slice_height + $slice_channel + $south_margin}]
   set core_width [expr {max($front_width, 2 * $slice_width + $column_width)}]
   set core_width [expr {max($core_width, $top_aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin)}]
 } else {

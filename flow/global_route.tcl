@@ -7,12 +7,25 @@ file mkdir $build/reports
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 
-# repairs on the global routes, at both corners
+# repairs on the global routes, at both corners and in each mode that needs them; the stage
+# starts and ends in func
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set mode_read func
+foreach mode $repair_modes {
+  if {$mode ne $mode_read} {
+    set ::env(SDC_MODE) $mode
+    read_timing
+    set mode_read $mode
+  }
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+if {$mode_read ne "func"} {
+  set ::env(SDC_MODE) func
+  read_timing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
 check_placement

@@ -70,7 +70,7 @@ if {$macro_plan eq "bank_rows"} {
 }
 
 if {$macro_plan eq "partitions"} {
-  # front end flush with the north edge under the core's lanes; slices in name order, the
+  # front end under the north rows and the core's lanes; slices in name order, the
   # first two north of the others, flush with the west and east edges so that the column
   # takes all the width that they leave, western ones as drawn and eastern ones mirrored so
   # that every slice has its pins on the column
@@ -88,11 +88,11 @@ if {$macro_plan eq "partitions"} {
   set middle [expr {($core_left + $core_right) / 2}]
 
   set x [on_grid [expr {$middle - [$front_master getWidth] / 2000.0}] 0.144]
-  set y [expr {$core_top - $front_height}]
+  set y [expr {$core_top - $north_strip - $front_height}]
   place_macro -macro_name $front -location [list $x $y] -orientation R0 -exact
   set_macro_halo -macro_name $front -halo [list $macro_halo $macro_halo]
 
-  set north_y [on_grid [expr {$core_top - $front_height - $band_height - $slice_height}] 0.192]
+  set north_y [on_grid [expr {$y - $band_height - $slice_height}] 0.192]
   set south_y [on_grid [expr {$north_y - $slice_channel - $slice_height}] 0.192]
   set west_x [on_grid $core_left 0.144]
   set east_x [expr {$core_left + $core_right - $west_x - $slice_width}]

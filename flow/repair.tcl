@@ -5,48 +5,19 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 file mkdir $build/reports
 
-# a buffer on every input port, then design rules and setup with ideal clocks
+# a buffer on every port that the level asks for, then design rules and setup with ideal clocks
 estimate_parasitics -placement
-buffer_ports -inputs
+buffer_ports {*}$port_buffers
 
-# a port that only passes to a partition's pin meets the partition's own buffer there, so the
-# buffer at the top is taken out again, or it would pull the net away from the pin
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if {[[$buffer getMaster] isBlock] || [[$buffer getMaster] isSequential]} {
-    continue
-  }
-  set output ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  set loads {}
-  set through 1
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm ne $output} {
-      lappend loads $iterm
-      set through [expr {$through && [[[$iterm getInst] getMaster] isBlock]}]
-    }
-  }
-  if {!$through || [llength $loads] == 0} {
-    continue
-  }
-  set inner [$output getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $inner
-  foreach iterm $loads {
-    $iterm connect $net
-  }
+# case analysis holds the test controls in both modes and hides their loads from repair, so it
+# is lifted while the design rules are repaired where their nets reach across the die
+if {$repair_test_controls} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
-
 repair_design
+if {$repair_test_controls} {
+  read_sdc $::env(SDC)
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -42,6 +42,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.60
 
 # repair
+set port_buffers {-inputs}
+set repair_test_controls 0
 set setup_margin 0
 set report_paths 20
 
@@ -65,6 +67,7 @@ set port_hold_margin {{opd_* cmd_*} 28 {res_*} 6}
 # global route
 set route_adjustment 0.15
 set route_setup_margin 10
+set repair_modes {func}
 
 # detailed route
 set route_threads 8

@@ -44,6 +44,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.62
 
 # repair
+set port_buffers {-inputs}
+set repair_test_controls 0
 set setup_margin 0
 set report_paths 20
 
@@ -67,6 +69,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # global route
 set route_adjustment 0.15
 set route_setup_margin 10
+set repair_modes {func}
 
 # detailed route
 set route_threads 8

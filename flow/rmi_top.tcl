@@ -10,6 +10,9 @@ foreach partition {rmi_frontend rmi_slice} {
 source $flow_dir/top_plan.tcl
 set utilization {}
 set core_margin 0.54
+# rows north of the front end for the buffers and hold padding of the pass-through ports, which
+# could otherwise stand only south of it and would take each net across it twice
+set north_strip 3.24
 set site asap7sc7p5t
 set signal_layers {M2 M7}
 
@@ -43,6 +46,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.55
 
 # repair
+# the pass-through outputs leave a partition pin, which counts as logic at the ports
+set port_buffers {-inputs -outputs}
+set repair_test_controls 1
 set setup_margin 0
 set report_paths 20
 
@@ -57,12 +63,15 @@ set trunk_spacing 40
 set partition_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_target {}
 set tree_setup_margin 20
-set hold_margin 5
+# the routed layout reads hold at the pass-through pins about 7 ps worse than the global routes
+set hold_margin 12
 set port_hold_margin {}
 
 # global route
 set route_adjustment 0.15
 set route_setup_margin 10
+# shift mode times the reset pin through the synchronizers' bypass, which func never sees
+set repair_modes {func shift}
 
 # detailed route
 set route_threads 8
