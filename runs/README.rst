@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps
-of setup uncertainty. Placement runs use ideal clocks and estimated parasitics. Area is standard-cell area from the
+of setup uncertainty. Placement runs use ideal clocks and estimated parasitics; routed runs are sign-off's figures from
+extracted parasitics, with hold at the worst corner. Area is standard-cell area from the
 flow's report, SRAMs and partitions excluded. Overflow is the trial global route's final overflow.
 
 .. list-table::
@@ -85,3 +86,47 @@ flow's report, SRAMs and partitions excluded. Overflow is the trial global route
      - not run
      - 16,309
      - 2,111
+   * - `r003 <r003-slice-signoff.rst>`_
+     - b8fc975
+     - rmi_slice
+     - routed, whole sign-off
+     - +77.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 25,325
+     - 3,980
+   * - `r005 <r005-partition-signoff.rst>`_
+     - 4494dff
+     - rmi_slice
+     - routed, whole sign-off
+     - +76.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,592
+     - 4,007
+   * - `r005 <r005-partition-signoff.rst>`_
+     - 4494dff
+     - rmi_frontend
+     - routed, whole sign-off
+     - +23.3
+     - 0
+     - +0.35
+     - 0
+     - 0
+     - 58,164
+     - 7,862
+   * - `r006 <r006-top-layout.rst>`_
+     - 4494dff
+     - rmi_top
+     - routed, sign-off stopped before decks
+     - +299.7
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - 19,095
+     - not reported
