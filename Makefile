@@ -16,12 +16,12 @@ include scripts/checks.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
-# continuous integration: function at every level, the slice's flow through
+# continuous integration: function at every level with mutants and coverage, the slice's flow through
 # global placement, its equivalence, early sign-off and the floorplan check
 ci: function flow-check early
 
 function:
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_frontend.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_slice.toml --only lock,design,bench
 
