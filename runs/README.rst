@@ -130,3 +130,25 @@ flow's report, SRAMs and partitions excluded. Overflow is the trial global route
      - not run
      - 19,095
      - not reported
+   * - `r007 <r007-partition-record.rst>`_
+     - 4494dff
+     - rmi_slice
+     - SIGNOFF PASS
+     - +76.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,592
+     - 4,007
+   * - `r007 <r007-partition-record.rst>`_
+     - 4494dff
+     - rmi_frontend
+     - SIGNOFF PASS
+     - +23.3
+     - 0
+     - +0.35
+     - 0
+     - 0
+     - 58,164
+     - 7,862
