@@ -152,3 +152,14 @@ flow's report, SRAMs and partitions excluded. Overflow is the trial global route
      - 0
      - 58,164
      - 7,862
+   * - `r008 <r008-top-signoff.rst>`_
+     - 4494dff
+     - rmi_top
+     - whole sign-off, electrical open
+     - +205.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 19,095
+     - 2,248
