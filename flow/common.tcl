@@ -67,3 +67,15 @@ proc read_timing {} {
   }
   set_dont_use $::dont_use
 }
+
+# case analysis holds the test controls and hides their loads from repair, so where their nets
+# reach across the die the design rules are repaired again with it lifted, after the stage's
+# timing repairs have resized their buffers
+proc repair_test_controls {} {
+  if {!$::repair_test_controls} {
+    return
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_timing
+}

@@ -221,6 +221,24 @@ proc worst_hold {inst} {
   return $worst
 }
 
+# the worst slew on the pins of some nets, which must stay under the tree's aim: a feed far up
+# the tree is a long wire to the partition's pin
+proc worst_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 # candidates are judged on global routes, since placement estimates read the top's deeper
 # tree about 15 ps slower against the partitions than the routed layout does
 if {$macro_plan eq "partitions"} {
@@ -232,7 +250,7 @@ if {$macro_plan eq "partitions"} {
     set pin [$inst findITerm clk]
     set start [$pin getNet]
     estimate_parasitics -global_routing
-    set tried [list [list [worst_hold $inst] "" ""]]
+    set tried [list [list [worst_hold $inst] "" "" [worst_slew [list $start]]]]
     global_route -start_incremental
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $partition_clock_buffers 0]] [$inst getName]_clock_buffer]
     set net [odb::dbNet_create $block [$inst getName]_clock]
@@ -252,7 +270,7 @@ if {$macro_plan eq "partitions"} {
         $buffer swapMaster [$db findMaster $master]
         global_route -end_incremental
         estimate_parasitics -global_routing
-        lappend tried [list [worst_hold $inst] $feed $master]
+        lappend tried [list [worst_hold $inst] $feed $master [worst_slew [list $feed $net]]]
         global_route -start_incremental
         [$buffer findITerm A] disconnect
         global_route -end_incremental
@@ -267,7 +285,13 @@ if {$macro_plan eq "partitions"} {
       }
       set feed $next
     }
-    lassign [lindex [lsort -real -decreasing -index 0 $tried] 0] hold feed master
+    set allowed {}
+    foreach candidate $tried {
+      if {[lindex $candidate 3] <= $partition_feed_slew || [lindex $candidate 1] eq ""} {
+        lappend allowed $candidate
+      }
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $allowed] 0] hold feed master slew
     if {$feed eq ""} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
@@ -277,7 +301,7 @@ if {$macro_plan eq "partitions"} {
       [$buffer findITerm A] connect $feed
     }
     estimate_parasitics -placement
-    puts [format "%s: worst hold at its pins %.1f ps, %s" [$inst getName] $hold \
+    puts [format "%s: worst hold at its pins %.1f ps, clock slew %.1f ps, %s" [$inst getName] $hold $slew \
       [expr {$feed eq "" ? "fed as built" : "fed behind its own buffer"}]]
     incr index
   }
@@ -314,6 +338,7 @@ if {$clock_target ne ""} {
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_test_controls
 detailed_placement
 check_placement
 global_connect

@@ -26,6 +26,7 @@ if {$mode_read ne "func"} {
   set ::env(SDC_MODE) func
   read_timing
 }
+repair_test_controls
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
 check_placement

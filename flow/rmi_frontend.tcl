@@ -48,10 +48,12 @@ set setup_margin 0
 set report_paths 20
 
 # clock tree
-# 80 ps at the slow corner keeps the typical corner near 55 ps, under the 60 ps that sign-off allows
+# long tree wires read nearly the same slew at the typical corner as at the slow one (113.6 and
+# 109.9 ps on one top pin, run r008), so the tree is built to 55 ps at the slow corner to keep the
+# typical corner under the 60 ps that sign-off allows
 set clock_layers {M4 M6}
 set clock_wire_layer M5
-set clock_slew 80
+set clock_slew 55
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_target $partition_clock_insertion
 set clock_pad_buffer BUFx4_ASAP7_75t_L

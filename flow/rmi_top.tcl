@@ -53,14 +53,18 @@ set setup_margin 0
 set report_paths 20
 
 # clock tree
-# 80 ps at the slow corner keeps the typical corner near 55 ps, under the 60 ps that sign-off allows
+# long tree wires read nearly the same slew at the typical corner as at the slow one (113.6 and
+# 109.9 ps on one top pin, run r008), so the tree is built to 55 ps at the slow corner to keep the
+# typical corner under the 60 ps that sign-off allows
 set clock_layers {M4 M7}
 set clock_wire_layer M5
-set clock_slew 80
+set clock_slew 55
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_spacing 40
 set partition_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# a partition is fed no higher up the tree than a wire that keeps this slew (ps, slow corner)
+set partition_feed_slew 50
 set clock_target {}
 set tree_setup_margin 20
 # the routed layout reads hold at the pass-through pins about 7 ps worse than the global routes
