@@ -27,6 +27,12 @@ if {$mode_read ne "func"} {
   read_timing
 }
 repair_test_controls
+
+# the timing repairs can leave a net near the slew limit that the routed wire then breaks, so the
+# levels that ask for it have their design rules repaired once more with some of the limit in hand
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_slew_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
 check_placement

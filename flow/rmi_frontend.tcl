@@ -69,6 +69,9 @@ set port_hold_margin {{opd_* cmd_*} 28 {res_*} 6}
 # global route
 set route_adjustment 0.15
 set route_setup_margin 10
+# percent of the 120 ps limit kept in hand on the global routes (hold27699/A of the front end
+# read 121.4 ps at sign-off without it)
+set route_slew_margin 10
 set repair_modes {func}
 
 # detailed route

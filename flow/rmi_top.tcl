@@ -74,6 +74,9 @@ set port_hold_margin {}
 # global route
 set route_adjustment 0.15
 set route_setup_margin 10
+# percent of the 120 ps limit kept in hand on the global routes (hold27699/A of the front end
+# read 121.4 ps at sign-off without it)
+set route_slew_margin 10
 # shift mode times the reset pin through the synchronizers' bypass, which func never sees
 set repair_modes {func shift}
 
