@@ -59,7 +59,7 @@ $(call pnr_stage,$(1),12_final,final,finishing,11_route)
 
 # the finished layout with the layout of every cell merged in
 $(PNR_BUILD)/$(1)/final.gds: $(PNR_BUILD)/$(1)/12_final.odb flow/gds.py $(3)
-	$$(call pnr_gds,$(1))
+	$$(call pnr_gds,$(1),$(PNR_BUILD))
 
 place-$(1): $(PNR_BUILD)/$(1)/8_placed.odb
 cts-$(1): $(PNR_BUILD)/$(1)/9_cts.odb
@@ -72,12 +72,12 @@ endef
 PNR_CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)
 pnr_gds = $(KLAYOUT) -zz -r flow/gds.py \
-	-rd design=$(1) -rd routed=$(PNR_BUILD)/$(1)/final.def -rd gds=$(PNR_BUILD)/$(1)/final.gds \
+	-rd design=$(1) -rd routed=$(2)/$(1)/final.def -rd gds=$(2)/$(1)/final.gds \
 	-rd lefs="$(abspath $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(filter %.lef,$(PNR_SRAM_VIEWS)) $(if $(filter rmi_top,$(1)),$(foreach level,$(PNR_PARTITIONS),$(PNR_BUILD)/$(level)/$(level).lef)))" \
-	-rd cells="$(if $(filter rmi_top,$(1)),$(PNR_PARTITIONS:%=$(PNR_BUILD)/%/final.gds)) $(PNR_CELL_GDS)" \
+	  $(filter %.lef,$(PNR_SRAM_VIEWS)) $(if $(filter rmi_top,$(1)),$(foreach level,$(PNR_PARTITIONS),$(2)/$(level)/$(level).lef)))" \
+	-rd cells="$(if $(filter rmi_top,$(1)),$(PNR_PARTITIONS:%=$(2)/%/final.gds)) $(PNR_CELL_GDS)" \
 	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	> $(PNR_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(PNR_BUILD)/$(1)/gds.log; rm -f $(PNR_BUILD)/$(1)/final.gds; exit 1; }
+	> $(2)/$(1)/gds.log 2>&1 || { tail -20 $(2)/$(1)/gds.log; rm -f $(2)/$(1)/final.gds; exit 1; }
 
 # views of a partition for the top, from its finished layout: the abstract once, and the timing
 # view in a session for each corner, since a session with several corners gives every view the
@@ -109,7 +109,7 @@ $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
 # pictures of a level, placed and routed; the routed one is scaled down to a width that a page shows
 pnr_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(2)) PICTURE_PNG=$(abspath $(3)) \
 	PICTURE_LEFS="$(abspath macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.lef) $(if $(filter rmi_top,$(1)),$(abspath $(filter %.lef,$(PNR_BLOCK_VIEWS))))" \
-	$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1
+	$(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $(3))picture.log 2>&1
 PNR_PICTURE_WIDTH = 800
 
 $(PNR_BUILD)/%/placed.png: $(PNR_BUILD)/%/8_placed.odb flow/picture.tcl
