@@ -56,6 +56,19 @@ proc save_stage {name} {
 # timing behind the clock tree: propagated clocks and port budgets at the registers' mean arrival,
 # with the extra hold margin that some ports are repaired to
 proc read_timing {} {
+  set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
+  # a second read_sdc keeps the exceptions of the first, and func bounds the scan ports by
+  # set_max_delay, which shift must not keep. The first switch from func therefore drops its
+  # constraints: set_mode renames the default mode, scenes and all. func read over shift is exact,
+  # since it sets everything that shift sets
+  if {[info exists ::timing_mode] && $::timing_mode eq "func" && $mode ne "func"} {
+    if {[info exists ::timing_mode_renamed]} {
+      error "a second switch from func to $mode would keep func's exceptions"
+    }
+    set_mode $mode
+    set ::timing_mode_renamed 1
+  }
+  set ::timing_mode $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
