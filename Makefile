@@ -9,6 +9,8 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
+include tools/handoff.mk
 include tools/sim.mk
 include tools/logcheck.mk
 include model/model.mk
@@ -38,12 +40,15 @@ check-floorplan-bad: $(PNR_BUILD)/rmi_slice/8_placed.odb
 	python3 tests/cases/misplace_pin.py $(PNR_BUILD)/rmi_slice/8_placed.def > $(PNR_BUILD)/rmi_slice/bad_pins.def
 	! DESIGN=rmi_slice DEF=$(PNR_BUILD)/rmi_slice/bad_pins.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# every level to GDS, then the sign-off command on each level, partitions first,
-# and the project's own checks; every level is judged even when one fails
-signoff: layout
+# every level to GDS in A0 and then in B0, the sign-off command on each level of each revision,
+# partitions first, and the project's own checks on both; every run is judged even when one fails
+signoff: layout eco
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml || status=1; done; \
+	for config in $(LEVELS) $(LEVELS:%=%_b0); do \
+	  $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$config.toml || status=1; \
+	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-b0 || status=1; \
 	exit $$status
 
 clean:

@@ -9,8 +9,10 @@ CHECK_SLEW_CORNERS = SS TT FF
 CHECK_FLAT_CORNERS = SS FF
 CHECK_MODES = func shift
 CHECK_SRAM_MODEL = macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v
+ECO_BUILD ?= build/eco
+REVISION ?= A0
 
-export PNR_BUILD CHECKS_BUILD
+export PNR_BUILD CHECKS_BUILD REVISION
 
 # each level's stitched netlist and clock-tree layout, the latest stage first
 check_netlist = $(firstword $(wildcard $(PNR_BUILD)/$(1)/final.v) $(PNR_BUILD)/$(1)/8_placed.v)
@@ -32,6 +34,11 @@ checks checks-bad:
 	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS)),$(CHECKS)); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
 	done; exit $$status
+
+# B0: the same checks on the changed layouts, with the B0 constraints and sign-off runs
+checks-b0:
+	@$(MAKE) --no-print-directory checks PNR_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/b0 REVISION=B0
+.PHONY: checks-b0
 
 # scan shift
 
@@ -160,7 +167,7 @@ check-hierarchy-clock-bad:
 
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call check_run,$(PYTHON) scripts/targets.py,$(CHECKS_BUILD)/targets.log,targets)
+	@$(call check_run,$(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
 
 # a copy of the slice's netlist with half of its LVT cells made SLVT
 check-targets-bad:

@@ -42,6 +42,14 @@ proc optional {name default} {
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [need FLOW_HOME]/platforms/asap7
 set pnr_build [optional PNR_BUILD $root/build/pnr]
+
+# A0, or B0 with its own constraints and sign-off runs
+set revision [optional REVISION A0]
+if {$revision ni {A0 B0}} {
+  stop "unknown revision $revision"
+}
+set constraints_dir [expr {$revision eq "B0" ? "$root/eco/constraints" : "$root/constraints"}]
+set signoff_suffix [expr {$revision eq "B0" ? "_b0" : ""}]
 set sram rmi_sram_1r1w_128x64
 set partitions {rmi_frontend rmi_slice}
 
@@ -80,7 +88,7 @@ proc sram_lib {} {
 # neither when older than the layout that they should describe
 proc extracted_spef {design corner layout} {
   set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]
-  set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/$design/parasitics/*.spef] "*$corner*"]
+  set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/$design$::signoff_suffix/parasitics/*.spef] "*$corner*"]
   set candidates {}
   if {[llength $found] == 1} {
     lappend candidates [list [lindex $found 0] "sign-off's extraction"]

@@ -5,7 +5,7 @@ set design [need DESIGN]
 set corner [need CORNER]
 set mode [need MODE]
 set layout [need_file [need LAYOUT]]
-set sdc [need_file $root/constraints/$design.sdc]
+set sdc [need_file $constraints_dir/$design.sdc]
 
 # bars: sign-off's clock-pin slew at the typical corner, the SDC's max transition elsewhere
 set channel [open $sdc]
@@ -143,8 +143,8 @@ dict for {name role} $network {
 puts [format "%s %s %s: %d clock-tree pins (%d cells, %d sinks), parasitics %s" \
   $design $corner $mode $measured [dict size $cells] $sinks $parasitics]
 set text [format "worst clock slew %.1f ps at %s, bar %.0f ps" $worst $worst_pin $bar]
-foreach {target revision} [dict get $targets $corner] {
-  append text [format ", %s build target %d ps %s" $revision $target [expr {$worst <= $target ? "met" : "missed"}]]
+foreach {target stepping} [dict get $targets $corner] {
+  append text [format ", %s build target %d ps %s" $stepping $target [expr {$worst <= $target ? "met" : "missed"}]]
 }
 if {[llength $over] > 0} {
   fail "$text, [llength $over] pins over the bar"

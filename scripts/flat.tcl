@@ -70,7 +70,7 @@ proc load_flat {corner mode} {
   # placed netlists have no clock tree, so their clocks stay ideal
   set ::clock_tree_built [expr {[optional FLAT_SOURCE routed] ne "placed"}]
   set ::env(SDC_MODE) $mode
-  set sdc [optional FLAT_SDC $::root/constraints/rmi_top.sdc]
+  set sdc [optional FLAT_SDC $::constraints_dir/rmi_top.sdc]
   if {[catch {read_sdc [need_file $sdc]} message]} {
     stop "cannot read the top's constraints: $message"
   }

@@ -113,7 +113,7 @@ for level in LEVELS:
         fail(f"{level}: no cells counted in {path}")
         continue
 
-    report = signoff_build / level / "report.json"
+    report = signoff_build / (level + ("_b0" if arguments.revision == "B0" else "")) / "report.json"
     ir_drop = None
     if report.exists():
         ir_drop = json.loads(report.read_text()).get("figures", {}).get("ir_drop_pct")
