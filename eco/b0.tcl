@@ -67,6 +67,16 @@ freeze_clock_network $block
 # repairs on extracted wires, at both corners, in every mode that the level repairs
 remove_fillers
 define_process_corner -ext_model_index 0 X
+
+# case analysis hides the test controls' loads from the repairs below, so their nets are repaired
+# first with it lifted, on extracted wires
+read_timing
+extract_parasitics -for_timing {*}$extraction
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc_test_controls.rpt
 set mode_read ""
 foreach mode $repair_modes {
   set ::env(SDC_MODE) $mode
