@@ -12,11 +12,14 @@ CHECK_SRAM_MODEL = macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v
 ECO_BUILD ?= build/eco
 REVISION ?= A0
 
-export PNR_BUILD CHECKS_BUILD REVISION
+# the layouts that the checks read: A0's, or B0's for checks-b0
+LAYOUT_BUILD ?= $(PNR_BUILD)
+
+export LAYOUT_BUILD CHECKS_BUILD REVISION
 
 # each level's stitched netlist and clock-tree layout, the latest stage first
-check_netlist = $(firstword $(wildcard $(PNR_BUILD)/$(1)/final.v) $(PNR_BUILD)/$(1)/8_placed.v)
-check_layout = $(firstword $(wildcard $(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/9_cts.def) $(PNR_BUILD)/$(1)/9_cts.def)
+check_netlist = $(firstword $(wildcard $(LAYOUT_BUILD)/$(1)/final.v) $(LAYOUT_BUILD)/$(1)/8_placed.v)
+check_layout = $(firstword $(wildcard $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/9_cts.def) $(LAYOUT_BUILD)/$(1)/9_cts.def)
 
 # a run passes only on its script's own verdict line, so that a crash or an early
 # exit fails. Everything but the tools' banners and Liberty warnings is shown.
@@ -37,7 +40,7 @@ checks checks-bad:
 
 # B0: the same checks on the changed layouts, with the B0 constraints and sign-off runs
 checks-b0:
-	@$(MAKE) --no-print-directory checks PNR_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/b0 REVISION=B0
+	@$(MAKE) --no-print-directory checks LAYOUT_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/b0 REVISION=B0
 .PHONY: checks-b0
 
 # scan shift
@@ -132,9 +135,9 @@ check-flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)/flat_bad/signoff $(CHECKS_BUILD)/flat_bad/pnr
 	@for level in $(CHECK_LEVELS); do \
 	  mkdir -p $(CHECKS_BUILD)/flat_bad/pnr/$$level; \
-	  ln -sf $(abspath $(PNR_BUILD))/$$level/final.v $(CHECKS_BUILD)/flat_bad/pnr/$$level/final.v; \
+	  ln -sf $(abspath $(LAYOUT_BUILD))/$$level/final.v $(CHECKS_BUILD)/flat_bad/pnr/$$level/final.v; \
 	done
-	@if $(call check_run,PNR_BUILD=$(CHECKS_BUILD)/flat_bad/pnr SIGNOFF_BUILD=$(CHECKS_BUILD)/flat_bad/signoff \
+	@if $(call check_run,LAYOUT_BUILD=$(CHECKS_BUILD)/flat_bad/pnr SIGNOFF_BUILD=$(CHECKS_BUILD)/flat_bad/signoff \
 	  CORNER=SS MODE=func $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_bad/timing.log,flat_timing); then \
 	  echo "check-flat-timing-bad: timed without parasitics"; exit 1; \
 	fi
@@ -156,7 +159,7 @@ check-hierarchy-clock: $(foreach corner,$(CHECK_FLAT_CORNERS),check-hierarchy-cl
 # the top's netlist with 24 buffers in front of one slice's clock pin
 check-hierarchy-clock-bad:
 	@mkdir -p $(CHECKS_BUILD)/flat_bad
-	$(PYTHON) tests/cases/late_slice_clock.py $(PNR_BUILD)/rmi_top/final.v $(CHECKS_BUILD)/flat_bad/rmi_top.v u_slice0
+	$(PYTHON) tests/cases/late_slice_clock.py $(LAYOUT_BUILD)/rmi_top/final.v $(CHECKS_BUILD)/flat_bad/rmi_top.v u_slice0
 	@if $(call check_run,FLAT_NETLIST_rmi_top=$(CHECKS_BUILD)/flat_bad/rmi_top.v CORNER=FF $(STA) -no_init -exit scripts/hierarchy_clock.tcl,$(CHECKS_BUILD)/flat_bad/clock.log,hierarchy_clock); then \
 	  echo "check-hierarchy-clock-bad: the late slice clock was not found"; exit 1; \
 	fi

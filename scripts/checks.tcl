@@ -41,7 +41,7 @@ proc optional {name default} {
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [need FLOW_HOME]/platforms/asap7
-set pnr_build [optional PNR_BUILD $root/build/pnr]
+set pnr_build [optional LAYOUT_BUILD $root/build/pnr]
 
 # A0, or B0 with its own constraints and sign-off runs
 set revision [optional REVISION A0]

@@ -22,7 +22,7 @@ parser.add_argument("--revision", choices=("A0", "B0"), default="A0")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
 arguments = parser.parse_args()
 root = pathlib.Path(arguments.root)
-pnr_build = pathlib.Path(os.environ.get("PNR_BUILD", root / "build/pnr"))
+pnr_build = pathlib.Path(os.environ.get("LAYOUT_BUILD", root / "build/pnr"))
 signoff_build = pathlib.Path(os.environ.get("SIGNOFF_BUILD", root / "build/signoff"))
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
 
