@@ -1,7 +1,7 @@
 Taormina-RMI integration notes
 ==============================
 
-Taormina-RMI is delivered as the hard macro ``rmi_top``, about 295 x 228 um in
+Taormina-RMI is delivered as the hard macro ``rmi_top``, 343.3 x 264.6 um in
 ASAP7, in two revisions. A0 is closed at hold uncertainty 5 ps and maximum
 transition 120 ps, and B0 is A0 after a hold and transition ECO, at 10 ps and
 90 ps, with the same outline, pins, power grid and clock tree. It abuts the
@@ -12,7 +12,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions from a clean checkout and
-writes them to ``build/handoff/a0/`` and ``build/handoff/b0/``.
+writes them to ``build/handoff/a0/`` and ``build/handoff/b0/``. The table names
+the top's files. ``rmi_slice`` and ``rmi_frontend`` have the same set, for the
+chip's own flat timing, and ``reports/`` holds setup and hold reports and a
+summary of every level in each mode at SS, TT and FF. These reports time the
+layout on the layout tool's own extraction, which reads hold a few ps apart
+from sign-off's (the front end's A0 hold at FF is +0.1 ps there and +6.8 ps at
+sign-off). Sign-off's figures, in ``runs/``, are the ones that the revisions are
+signed off by.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +39,9 @@ writes them to ``build/handoff/a0/`` and ``build/handoff/b0/``.
      - SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C
    * - Netlist
      - ``rmi_top.v``
-     - Hierarchical, with the partitions' netlists and scan chains stitched
+     - The top's own cells with each partition as an instance, scan chains
+       stitched. The partitions' netlists are ``rmi_slice.v`` and
+       ``rmi_frontend.v``.
    * - Parasitics
      - ``rmi_top.spef``
      - One file, because the PDK has one set of RC rules

@@ -405,7 +405,29 @@ slice's 84 um and leave a central band of about 40 um less the halos.
 
 These sizes are first estimates. The outline is set from the first synthesis's
 cell area and the utilization targets, keeping 1.3:1. Each 1 um added to the
-slice height adds 2 um to the die height.
+slice height adds 2 um to the die height. Set so, and fixed as a target from
+A0's layout on (run r009), the outlines are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Utilization (project script)
+   * - ``rmi_slice``
+     - 136.6 x 92.3
+     - 12,610
+     - 51.0% (target 52%)
+   * - ``rmi_frontend``
+     - 337.9 x 48.6
+     - 16,421
+     - 49.4% (target 50%)
+   * - ``rmi_top``
+     - 343.3 x 264.6 (1.30:1)
+     - 90,846
+     - sized by routing
 
 The longest top wires run from the crossbar registers at the head of the column
 to the far corners of the southern slices and to the ends of the strip, about
@@ -432,9 +454,11 @@ mean. SRAM clock pins are clocked slightly early to protect their 50 ps hold.
 B0 may not change the tree's topology, so A0's tree is built from the start to
 meet both B0's maximum transition of 90 ps at the slow corner and sign-off's
 clock-pin slew limit of 60 ps at the typical corner. Wire slew does not shrink
-at the typical corner in ASAP7, so a tree built to 90 ps at SS gives about 60 to
-67 ps at TT, and the typical limit binds. The tree is built to about 55 ps at
-TT and 80 ps at SS.
+at the typical corner in ASAP7, and on the long wires of a tree the slew at TT
+is nearly that at SS (113.6 ps at SS and 109.9 ps at TT on one top pin in run
+r008). Every tree is therefore built to 55 ps at SS, which keeps every tree pin
+under 60 ps at TT as well. At the top a partition's clock pin is fed from the
+tree only where the wire to it keeps this slew.
 
 ``pclk`` has its own small tree at the west end of the band, and it reaches no
 partition.
@@ -630,17 +654,17 @@ requirements, so the size check, which allows 1.5 times the planned size, would
 pass a level at up to three times its estimate. Against the requirements'
 23,000, the front end would exceed that 1.5 times allowance.
 
-ECO plan for B0
----------------
+ECO for B0
+----------
 
 A0 tapes out at hold uncertainty 5 ps and maximum transition 120 ps. For B0 the
 hold uncertainty becomes 10 ps and the maximum transition 90 ps. B0 is a script
 on each level's routed A0 database, with the outline, macros, pins, power grid
 and clock tree topology frozen. It adds and resizes cells only, and it moves at
-most 2% of the placed cells of each partition (about 380 in a slice, 460 in the
-front end and 240 in the top). It must keep setup met and the SLVT share at or
-below 35%, and hold buffers may take at most 10% of the cell area. Each level is
-proved equivalent to A0's netlist.
+most 2% of the placed cells of each partition (about 510 in a slice, 1,160 in
+the front end and 420 in the top). It must keep setup met and the SLVT share at
+or below 35%, and hold buffers may take at most 10% of the cell area. Each level
+is proved equivalent to A0's netlist.
 
 A0 is laid out for this. The clock tree already meets B0's transition limit, as
 described in the section on the clock tree. A0 is placed with reduced density
@@ -648,3 +672,24 @@ beside the SRAM inputs and the port registers, where the hold paths are short
 and B0's hold buffers will go, so that they find room without moving cells.
 Hold into the 32 SRAMs is the main risk to the 10% limit, and the early SRAM
 clocks are the first remedy.
+
+The change (``eco/b0.tcl``) runs on each level in turn, partitions first, since
+the top's change reads the partitions' B0 timing views. It reads the B0
+constraints, which are A0's with the two tightened values, and marks every cell
+and net of the clock network from the clock ports to the sinks as not to be
+touched. With the fill removed, it first repairs the design rules of the test
+controls' nets, because case analysis hides their loads from the later repairs.
+It then repairs hold and transition on extracted wires, in rounds that extract,
+repair and route again, with no cell moves in the timing repairs, in each mode
+that the level's layout repairs. Hold is repaired to 5 ps above the B0
+uncertainty, because flat timing reads a partition's hold a few ps worse than
+the partition alone. The script then fills the rows again and counts the A0
+cells that moved.
+
+Sign-off of B0 uses its own configuration for each level, with the locked
+limits, the B0 hold uncertainty and a frozen table that holds ports, logic,
+clock tree, pins, pin order and outline against A0's layout. Its reference
+netlist is A0's routed netlist, so that the equivalence check proves B0 equal to
+A0. A goal holds the moved cells to 2% of A0's placed cells. The locked limits
+fix the maximum transition at 120 ps for both revisions, so B0's 90 ps stands in
+its constraints, which sign-off's electrical check reads.

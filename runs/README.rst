@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps
 of setup uncertainty. Placement runs use ideal clocks and estimated parasitics; routed runs are sign-off's figures from
 extracted parasitics, with hold at the worst corner. Area is standard-cell area from the
-flow's report, SRAMs and partitions excluded. Overflow is the trial global route's final overflow.
+flow's report, SRAMs and partitions excluded. Overflow is the trial global route's final overflow. B0 rows are timed with
+B0's hold uncertainty of 10 ps and 90 ps transition limit.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,58 @@ flow's report, SRAMs and partitions excluded. Overflow is the trial global route
      - 0
      - 19,095
      - 2,248
+   * - `r009 <r009-a0-closure.rst>`_
+     - 85abc07
+     - rmi_frontend
+     - SIGNOFF PASS
+     - +13.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 58,112
+     - 7,863
+   * - `r009 <r009-a0-closure.rst>`_
+     - 85abc07
+     - rmi_top
+     - SIGNOFF PASS (second run)
+     - +208.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 20,864
+     - 2,389
+   * - `r010 <r010-b0-eco.rst>`_
+     - b9350e5
+     - rmi_slice B0
+     - SIGNOFF PASS
+     - +75.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,210
+     - 4,055
+   * - `r010 <r010-b0-eco.rst>`_
+     - b9350e5
+     - rmi_frontend B0
+     - SIGNOFF PASS
+     - +9.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 58,968
+     - 7,927
+   * - `r010 <r010-b0-eco.rst>`_
+     - b9350e5
+     - rmi_top B0
+     - SIGNOFF PASS
+     - +208.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 20,867
+     - 2,389

@@ -5,18 +5,37 @@ rmi_frontend,bench_cycles,8265
 rmi_frontend,bench_peak_llrs_per_cycle,64
 rmi_frontend,bench_read_latency_cycles,7
 rmi_frontend,bench_sustained_llrs_per_cycle,58.16
-rmi_frontend,cell_area_um2,7862.21
+rmi_frontend,cell_area_um2,7862.56
 rmi_frontend,core_area_um2,16004.6
 rmi_frontend,die_area_um2,16420.9
 rmi_frontend,excepted_endpoints,0
 rmi_frontend,exceptions,2
-rmi_frontend,hold_slack_ns,0.000354
+rmi_frontend,hold_slack_ns,0.006848
 rmi_frontend,period_ns,1
-rmi_frontend,power_mw,15.2298
-rmi_frontend,setup_slack_ns,0.023317
+rmi_frontend,power_mw,15.3745
+rmi_frontend,setup_slack_ns,0.013893
 rmi_frontend,synth_cells,42398
 rmi_frontend,timed_endpoints,32180
-rmi_frontend,wire_length_um,468560
+rmi_frontend,wire_length_um,468091
+rmi_frontend_b0,bench_activity_from_ns,578
+rmi_frontend_b0,bench_activity_to_ns,7961
+rmi_frontend_b0,bench_cycles,8265
+rmi_frontend_b0,bench_peak_llrs_per_cycle,64
+rmi_frontend_b0,bench_read_latency_cycles,7
+rmi_frontend_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_b0,cell_area_um2,7927.19
+rmi_frontend_b0,core_area_um2,16004.6
+rmi_frontend_b0,die_area_um2,16420.9
+rmi_frontend_b0,excepted_endpoints,0
+rmi_frontend_b0,exceptions,2
+rmi_frontend_b0,hold_slack_ns,0.004962
+rmi_frontend_b0,moved_cells_pct,0.18929
+rmi_frontend_b0,period_ns,1
+rmi_frontend_b0,power_mw,15.4401
+rmi_frontend_b0,setup_slack_ns,0.009488
+rmi_frontend_b0,synth_cells,58112
+rmi_frontend_b0,timed_endpoints,32180
+rmi_frontend_b0,wire_length_um,469237
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
@@ -35,3 +54,61 @@ rmi_slice,setup_slack_ns,0.076155
 rmi_slice,synth_cells,18121
 rmi_slice,timed_endpoints,21654
 rmi_slice,wire_length_um,219122
+rmi_slice_b0,bench_activity_from_ns,578
+rmi_slice_b0,bench_activity_to_ns,7961
+rmi_slice_b0,bench_cycles,8265
+rmi_slice_b0,bench_peak_llrs_per_cycle,64
+rmi_slice_b0,bench_read_latency_cycles,7
+rmi_slice_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_slice_b0,cell_area_um2,4054.67
+rmi_slice_b0,core_area_um2,12364.5
+rmi_slice_b0,die_area_um2,12610.5
+rmi_slice_b0,excepted_endpoints,0
+rmi_slice_b0,exceptions,2
+rmi_slice_b0,hold_slack_ns,0.005988
+rmi_slice_b0,moved_cells_pct,0
+rmi_slice_b0,period_ns,1
+rmi_slice_b0,power_mw,18.9717
+rmi_slice_b0,setup_slack_ns,0.075488
+rmi_slice_b0,synth_cells,25592
+rmi_slice_b0,timed_endpoints,21654
+rmi_slice_b0,wire_length_um,220064
+rmi_top,bench_activity_from_ns,578
+rmi_top,bench_activity_to_ns,7961
+rmi_top,bench_cycles,8265
+rmi_top,bench_peak_llrs_per_cycle,64
+rmi_top,bench_read_latency_cycles,7
+rmi_top,bench_sustained_llrs_per_cycle,58.16
+rmi_top,cell_area_um2,2389.17
+rmi_top,core_area_um2,90190.2
+rmi_top,die_area_um2,90845.6
+rmi_top,excepted_endpoints,1544
+rmi_top,exceptions,10
+rmi_top,hold_slack_ns,0.011313
+rmi_top,max_delays_ns,1
+rmi_top,period_ns,1
+rmi_top,power_mw,97.0261
+rmi_top,setup_slack_ns,0.20863
+rmi_top,synth_cells,6235
+rmi_top,timed_endpoints,17342
+rmi_top,wire_length_um,417783
+rmi_top_b0,bench_activity_from_ns,578
+rmi_top_b0,bench_activity_to_ns,7961
+rmi_top_b0,bench_cycles,8265
+rmi_top_b0,bench_peak_llrs_per_cycle,64
+rmi_top_b0,bench_read_latency_cycles,7
+rmi_top_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_top_b0,cell_area_um2,2389.46
+rmi_top_b0,core_area_um2,90190.2
+rmi_top_b0,die_area_um2,90845.6
+rmi_top_b0,excepted_endpoints,1544
+rmi_top_b0,exceptions,10
+rmi_top_b0,hold_slack_ns,0.006313
+rmi_top_b0,max_delays_ns,1
+rmi_top_b0,moved_cells_pct,0
+rmi_top_b0,period_ns,1
+rmi_top_b0,power_mw,97.2505
+rmi_top_b0,setup_slack_ns,0.20863
+rmi_top_b0,synth_cells,20864
+rmi_top_b0,timed_endpoints,17342
+rmi_top_b0,wire_length_um,417760
