@@ -56,8 +56,8 @@ against A0's routed netlist and the goal of at most 2% moved cells.
      - 0%
    * - Hold buffers, share of cell area (limit 10%, project check)
      - 8.13%
-     - 6.20%
-     - 6.17%
+     - 6.43%
+     - 6.11%
    * - Clock-pin slew at TT
      - 40.1 ps
      - 31.4 ps
@@ -75,4 +75,43 @@ The front end's 110 moved cells are the neighbours of buffers that the design-ru
 81 ps. The top needed almost nothing: before the change its hold at 10 ps of uncertainty read +7.2 ps on the router's
 extraction, above the 5 ps margin, so only the test controls' repair ran (3 buffers on 3 nets).
 
-Not run here: the project's checks on B0, which follow in this record's second part once run.
+Project checks on B0
+--------------------
+
+``make checks-b0`` passed (29 minutes): scan shift through 4, 4 and 24 chains of the B0 netlists, clock-tree slew
+against 60 ps at TT and the B0 limit of 90 ps at SS and FF, skew across the hierarchy (41.7 ps at SS, 23.0 ps at FF),
+and the targets::
+
+   ok   rmi_slice: hold buffers 8.13% of cell area (3837 cells), B0, limit 10%
+   ok   rmi_frontend: hold buffers 6.43% of cell area (6232 cells), B0, limit 10%
+   ok   rmi_top: hold buffers 6.11% of cell area (1736 cells), B0, limit 10%
+   ok   design: 184675 cells (4 x 26210 + 1 x 58968 + 1 x 20867), 166% of the estimate of 111000
+   ok   IR drop 1.72% (rmi_top 1.37% + rmi_slice 0.36%), limit 3%
+
+The first try of this run's flat timing was cut short and its leftover processes wrote into the same logs, so the
+flat timing and the front end's clock slew were run again on their own with ``REVISION=B0``:
+
+.. list-table:: Flat timing of the B0 top with every partition's B0 netlist
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup
+     - Hold (10 ps uncertainty)
+   * - SS func
+     - +48.8 ps
+     - +18.8 ps
+   * - SS shift
+     - +201.6 ps
+     - +18.8 ps
+   * - FF func
+     - +358.3 ps
+     - +6.2 ps
+   * - FF shift
+     - +536.5 ps
+     - +6.6 ps
+
+On sign-off's extraction the front end's worst tree pin reads 58.6 ps at TT (``clkbuf_leaf_4__07347_/A``) and
+63.9 ps at SS. That passes the 60 ps bar but misses the 55 ps that the tree is built to. B0 does not touch the tree,
+so A0's tree reads the same: the 47.3 ps of the A0 check (r009) came from the layout tool's extraction, which reads
+this pin about 11 ps lower. At FF every level is timed on the layout tool's extraction, since sign-off keeps no FF
+parasitics of its own for the partitions (the logs say so).
