@@ -172,7 +172,8 @@ check-targets:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(call check_run,$(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
 
-# a copy of the slice's netlist with half of its LVT cells made SLVT
+# a copy of the slice's netlist with half of its LVT cells made SLVT, and one with every repair
+# buffer named as a hold buffer, judged against B0's limit
 check-targets-bad:
 	@mkdir -p $(CHECKS_BUILD)/targets_bad
 	$(PYTHON) tests/cases/slvt_swap.py $(call check_netlist,rmi_slice) $(CHECKS_BUILD)/targets_bad/rmi_slice.v
@@ -181,3 +182,9 @@ check-targets-bad:
 	fi
 	@grep -q '^FAIL rmi_slice: SLVT' $(CHECKS_BUILD)/targets_bad/targets.log
 	@echo "check-targets-bad: the SLVT share was found"
+	$(PYTHON) tests/cases/hold_rename.py $(call check_netlist,rmi_slice) $(CHECKS_BUILD)/targets_bad/rmi_slice_hold.v
+	@if $(call check_run,$(PYTHON) scripts/targets.py --revision B0 --netlist rmi_slice=$(CHECKS_BUILD)/targets_bad/rmi_slice_hold.v,$(CHECKS_BUILD)/targets_bad/targets_hold.log,targets); then \
+	  echo "check-targets-bad: the hold-buffer area was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL rmi_slice: hold buffers' $(CHECKS_BUILD)/targets_bad/targets_hold.log
+	@echo "check-targets-bad: the hold-buffer area was found"
