@@ -70,9 +70,10 @@ requirement was eased. Tests are named by the testbench's ``+test`` plusarg.
        clock-pin slew at the typical corner fails. B0 cannot change the tree.
      - serious
      - The tree is built from the start to both limits, with the typical one
-       binding (about 55 ps at TT and 80 ps at SS).
+       binding. Long tree wires read nearly the same slew at TT as at SS, so
+       the tree is built to 55 ps at SS.
      - The sign-off clocks check at every level, the project's clock-slew
-       script at each corner and mode
+       script at each corner and mode (runs r009 and r010)
    * - DR-6
      - With a registered ``opd_ready`` and four or five stages ahead of the
        queues, accepting a beat only when every queue can take it must reserve
