@@ -47,6 +47,9 @@ a second whole run on the same layout compared its figures with the record and p
 
    SIGNOFF PASS rmi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Its levels check read the slice's verdict from a whole slice run made during this work on the same GDS as r007
+(SIGNOFF PASS, with r007's figures), and the front end's from the run above.
+
 .. list-table::
    :header-rows: 1
 
