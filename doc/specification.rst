@@ -429,6 +429,10 @@ A0's layout on (run r009), the outlines are these.
      - 90,846
      - sized by routing
 
+Each area stands as a sign-off goal on the die area (at most 12,611, 16,421 and
+90,846 um2), and binds B0 too, since B0's configurations include the same
+limits.
+
 The longest top wires run from the crossbar registers at the head of the column
 to the far corners of the southern slices and to the ends of the strip, about
 190 um in Manhattan distance. The column carries about 1,260 signals at its
@@ -625,7 +629,7 @@ The first synthesis's cell counts (run r001) are in this table.
 
    * - Level
      - Estimate
-     - Sign-off limit
+     - Sign-off ceiling
      - First synthesis
    * - ``rmi_slice``
      - 19,000
@@ -649,10 +653,9 @@ a 2 ns clock): the eight row units take about 12,000 cells, half of them in
 rotators, the queues 8,500 and the deal register 7,400, and about 7,000 inverters
 follow flip-flops because the kit's flops have only an inverted output and
 registers keep their polarity. Its planned size is therefore corrected to about
-42,000 cells. Note that the sign-off limits state twice each estimate of the
-requirements, so the size check, which allows 1.5 times the planned size, would
-pass a level at up to three times its estimate. Against the requirements'
-23,000, the front end would exceed that 1.5 times allowance.
+42,000 cells in run r001. The sign-off limits' cell counts are ceilings, set at
+twice each level's estimate, so that runaway growth fails while normal synthesis
+spread does not. They are not the estimates, which this table keeps beside them.
 
 ECO for B0
 ----------

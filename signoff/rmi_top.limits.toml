@@ -93,3 +93,7 @@ min = 64
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 90846
