@@ -14,20 +14,20 @@ SIM_RUN = $(SIM) sim -f $(SIM_BUILD)/files.f -Itb --top rmi_tb --threads $(SIM_T
 # a run passes when it exits 0 and its last verdict line is BENCH PASS
 SIM_VERDICT = grep '^BENCH ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' || { grep -m 5 -E '^ERROR|BENCH FAIL' $(1); exit 1; }
 
-.PHONY: sim-poppy sim-poppy-reset xprop sim-files
+.PHONY: sim sim-reset xprop sim-files
 
 sim-files:
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(SIM_FILES) > $(SIM_BUILD)/files.f
 
 # one bench run in four states, the design's assertions included
-sim-poppy: sim-files
+sim: sim-files
 	set -o pipefail; $(SIM_RUN) --seed $(SIM_SEED) +test=$(SIM_TEST) +period_ns=1.0 2>&1 | tee $(SIM_BUILD)/$(SIM_TEST).log
 	$(call SIM_VERDICT,$(SIM_BUILD)/$(SIM_TEST).log)
 
 # The reset runs from a random start state of the design. Its assertions are
 # left out because they judge that state before the first reset has acted.
-sim-poppy-reset: sim-files
+sim-reset: sim-files
 	for test in reset_core reset_apb reset_both; do \
 	  $(SIM_RUN) --seed $(SIM_SEED) --no-assert --two-state=random:$(SIM_SEED) --two-state-module rmi_top \
 	    +test=$$test +period_ns=1.0 > $(SIM_BUILD)/random_$$test.log 2>&1 || exit 1; \
