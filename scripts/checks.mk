@@ -29,12 +29,15 @@ check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2);
 
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-clock-slew check-clock-slew-bad \
 	check-hierarchy-clock check-hierarchy-clock-bad check-flat-timing check-flat-timing-bad \
-	check-flat-timing-placed check-targets check-targets-bad
+	check-flat-timing-placed check-targets check-targets-bad check-four-state check-four-state-bad \
+	check-b0-freeze check-b0-freeze-bad
 
-# every check runs to its end and reports, even after another has failed
-CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets
+# every check runs to its end and reports, even after another has failed. The B0 checks compare
+# B0 with A0 and run in checks-b0 only; checks-bad shows every check failing once
+CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state
+CHECKS_B0 = check-b0-freeze
 checks checks-bad:
-	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS)),$(CHECKS)); do \
+	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0))); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
 	done; exit $$status
 
@@ -188,3 +191,125 @@ check-targets-bad:
 	fi
 	@grep -q '^FAIL rmi_slice: hold buffers' $(CHECKS_BUILD)/targets_bad/targets_hold.log
 	@echo "check-targets-bad: the hold-buffer area was found"
+
+# four-state runs of the bench on the RTL: the short X-propagation run and the three reset runs
+# from a random start state (tools/sim.mk). B0 changes no RTL, so they run in A0's checks only.
+
+# each run's log in tools/sim.mk's SIM_BUILD
+FOUR_STATE_LOGS_xprop = xprop
+FOUR_STATE_LOGS_sim-reset = random_reset_core random_reset_apb random_reset_both
+
+# four_state_run(folder, RTL folder, sim.mk target): the target timed, each of its runs judged on its
+# last BENCH line; a run that did not run or left no verdict is a miss, as is a failing exit
+four_state_run = start=$$(date +%s%N); \
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk $(3) SIM_BUILD=$(1) SIM_RTL_DIR=$(2) \
+	  > $(1)/$(3).make.log 2>&1; status=$$?; \
+	ms=$$((($$(date +%s%N) - start) / 1000000)); \
+	echo "$(3): exit $$status in $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
+	before=$$misses; \
+	for log in $(FOUR_STATE_LOGS_$(3)); do \
+	  verdict=$$(grep '^BENCH ' $(1)/$$log.log 2>/dev/null | tail -n 1); \
+	  echo "  $$log: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = 'BENCH PASS' ] || { misses=$$((misses + 1)); grep -m 3 '^ERROR' $(1)/$$log.log 2>/dev/null | sed 's/^/    /'; }; \
+	done; \
+	[ $$status -eq 0 ] || [ $$misses -gt $$before ] || { misses=$$((misses + 1)); echo "FAIL $(3) exited $$status"; }
+
+# four_state(folder, RTL folder, sim.mk targets)
+four_state = mkdir -p $(1) && rm -f $(foreach run,$(3),$(FOUR_STATE_LOGS_$(run):%=$(1)/%.log)); misses=0; \
+	$(foreach run,$(3),$(call four_state_run,$(1),$(2),$(run));) \
+	if [ $$misses -eq 0 ]; then echo 'four_state: pass'; else echo "four_state: $$misses miss(es)"; false; fi
+
+check-four-state:
+ifeq ($(REVISION),A0)
+	@echo "== four-state runs on $(SIM_RTL_DIR)/ with $(SIM_THREADS) threads"
+	@$(call four_state,$(CHECKS_BUILD)/four_state,$(SIM_RTL_DIR),xprop sim-reset)
+else
+	@echo "check-four-state: not run in $(REVISION): B0 changes no RTL, so the four-state runs on the RTL count for both revisions and run once, in A0's make checks"
+endif
+
+# the short run on a copy of the RTL whose apb_pslverr register has lost its reset
+check-four-state-bad:
+	@rm -rf $(CHECKS_BUILD)/four_state_bad; mkdir -p $(CHECKS_BUILD)/four_state_bad
+	$(PYTHON) tests/cases/xprop_fault.py $(SIM_RTL_DIR) $(CHECKS_BUILD)/four_state_bad/rtl
+	@if $(call four_state,$(CHECKS_BUILD)/four_state_bad,$(CHECKS_BUILD)/four_state_bad/rtl,xprop); then \
+	  echo "check-four-state-bad: the unknown apb_pslverr was not found"; exit 1; \
+	fi
+	@grep -q '^ERROR.*unknown control output:.*apb_pslverr x' $(CHECKS_BUILD)/four_state_bad/xprop.log || \
+	  { echo "check-four-state-bad: the run failed without the finding"; exit 1; }
+	@echo "check-four-state-bad: the unknown apb_pslverr was found"
+
+# B0 freeze: B0 keeps A0's macros and power grid
+
+# the block masters' LEF views, and the macros each level holds
+CHECK_B0_LEFS = macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.lef \
+	$(foreach partition,$(CHECK_PARTITIONS),$(PNR_BUILD)/$(partition)/$(partition).lef)
+CHECK_B0_MACROS_rmi_slice = 8
+CHECK_B0_MACROS_rmi_frontend = 0
+CHECK_B0_MACROS_rmi_top = 5
+
+# b0_freeze(level, B0 layout, log)
+b0_freeze = $(call check_run,$(PYTHON) scripts/b0_freeze.py --level $(1) --macros $(CHECK_B0_MACROS_$(1)) \
+	$(addprefix --lef ,$(CHECK_B0_LEFS)) $(PNR_BUILD)/$(1)/final.def $(2),$(3),b0_freeze)
+
+define check_b0_freeze_level
+check-b0-freeze-$(1):
+	@mkdir -p $(CHECKS_BUILD)/b0_freeze
+	@echo "== B0 freeze of $(1): $(PNR_BUILD)/$(1)/final.def against $(ECO_BUILD)/$(1)/final.def"
+	@$$(call b0_freeze,$(1),$(ECO_BUILD)/$(1)/final.def,$(CHECKS_BUILD)/b0_freeze/$(1).log)
+.PHONY: check-b0-freeze-$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_b0_freeze_level,$(level))))
+
+check-b0-freeze: $(foreach level,$(CHECK_LEVELS),check-b0-freeze-$(level))
+
+# the slice's B0 layout with one SRAM moved by a placement site, and with one VDD strap segment removed
+check-b0-freeze-bad:
+	@mkdir -p $(CHECKS_BUILD)/b0_freeze_bad
+	@for fault in sram strap; do \
+	  echo "== B0 freeze of rmi_slice with a fault ($$fault)"; \
+	  $(PYTHON) tests/cases/b0_freeze_fault.py $$fault $(ECO_BUILD)/rmi_slice/final.def $(CHECKS_BUILD)/b0_freeze_bad/$$fault.def || exit 1; \
+	  if $(call b0_freeze,rmi_slice,$(CHECKS_BUILD)/b0_freeze_bad/$$fault.def,$(CHECKS_BUILD)/b0_freeze_bad/$$fault.log); then \
+	    echo "check-b0-freeze-bad: the $$fault fault was not found"; exit 1; \
+	  fi; \
+	  case $$fault in \
+	    sram) finding='^FAIL macro \S+ \(rmi_sram_1r1w_128x64\) moved: ';; \
+	    strap) finding='^FAIL VDD: wire \S+ width [0-9]+ STRIPE .* of A0 is missing in B0$$';; \
+	  esac; \
+	  { grep -q -E "$$finding" $(CHECKS_BUILD)/b0_freeze_bad/$$fault.log && grep -qx 'b0_freeze: 1 miss(es)' $(CHECKS_BUILD)/b0_freeze_bad/$$fault.log; } || \
+	    { echo "check-b0-freeze-bad: the $$fault fault failed without the expected finding"; exit 1; }; \
+	done
+	@echo "check-b0-freeze-bad: every fault was found"
+
+# report excerpts for run records, not checks
+
+EXCERPTS_BUILD ?= build/excerpts
+SIGNOFF_BUILD ?= build/signoff
+EXCERPT_CONFIGS = $(CHECK_LEVELS) $(CHECK_LEVELS:%=%_b0)
+
+# excerpt(file, command): the command's output kept only when it succeeds, then shown
+excerpt = mkdir -p $(EXCERPTS_BUILD) && { $(2) > $(EXCERPTS_BUILD)/$(1) || { rm -f $(EXCERPTS_BUILD)/$(1); exit 1; }; } && \
+	cat $(EXCERPTS_BUILD)/$(1)
+
+path-excerpts:
+	@$(call excerpt,paths.rst,SIGNOFF_BUILD=$(SIGNOFF_BUILD) $(PYTHON) scripts/worst_paths.py $(EXCERPT_CONFIGS))
+
+cell-classes:
+	@$(call excerpt,cell_classes.rst,PNR_BUILD=$(PNR_BUILD) ECO_BUILD=$(ECO_BUILD) SYNTH_DIR=$(SYNTH_DIR) \
+	  $(PYTHON) scripts/cell_classes.py)
+
+# the slice's setup report cut off inside its last slack line
+path-excerpts-bad:
+	@rm -rf $(EXCERPTS_BUILD)/bad
+	@mkdir -p $(EXCERPTS_BUILD)/bad/rmi_slice/timing/func/SS $(EXCERPTS_BUILD)/bad/rmi_slice/timing/func/FF
+	$(PYTHON) tests/cases/truncate_report.py $(SIGNOFF_BUILD)/rmi_slice/timing/func/SS/setup.rpt \
+	  $(EXCERPTS_BUILD)/bad/rmi_slice/timing/func/SS/setup.rpt
+	@cp $(SIGNOFF_BUILD)/rmi_slice/timing/func/FF/hold.rpt $(EXCERPTS_BUILD)/bad/rmi_slice/timing/func/FF/
+	@if SIGNOFF_BUILD=$(EXCERPTS_BUILD)/bad $(PYTHON) scripts/worst_paths.py rmi_slice \
+	  > $(EXCERPTS_BUILD)/bad/paths.rst 2> $(EXCERPTS_BUILD)/bad/paths.log; then \
+	  echo "path-excerpts-bad: the truncated report was read"; exit 1; \
+	fi
+	@cat $(EXCERPTS_BUILD)/bad/paths.log
+	@grep -q 'setup.rpt, path 5 (.*): no slack line$$' $(EXCERPTS_BUILD)/bad/paths.log
+	@echo "path-excerpts-bad: the truncated report was refused"
+
+.PHONY: path-excerpts path-excerpts-bad cell-classes
