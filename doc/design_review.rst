@@ -71,9 +71,10 @@ requirement was eased. Tests are named by the testbench's ``+test`` plusarg.
      - serious
      - The tree is built from the start to both limits, with the typical one
        binding. Long tree wires read nearly the same slew at TT as at SS, so
-       the tree is built to 55 ps at SS.
+       the tree is built to 55 ps at SS (the front end's to 45 ps by the
+       layout tool's estimate, which reads its long branch wires low).
      - The sign-off clocks check at every level, the project's clock-slew
-       script at each corner and mode (runs r009 and r010)
+       script at each corner and mode (runs r009, r010 and r011)
    * - DR-6
      - With a registered ``opd_ready`` and four or five stages ahead of the
        queues, accepting a beat only when every queue can take it must reserve

@@ -461,8 +461,12 @@ clock-pin slew limit of 60 ps at the typical corner. Wire slew does not shrink
 at the typical corner in ASAP7, and on the long wires of a tree the slew at TT
 is nearly that at SS (113.6 ps at SS and 109.9 ps at TT on one top pin in run
 r008). Every tree is therefore built to 55 ps at SS, which keeps every tree pin
-under 60 ps at TT as well. At the top a partition's clock pin is fed from the
-tree only where the wire to it keeps this slew.
+under 60 ps at TT as well. The tree builder judges slew by the layout tool's
+estimate, which reads the front end's long branch wires up to a fifth below
+sign-off's extraction (run r011), so the front end's tree is aimed at 45 ps to
+land under 55 ps at sign-off. At the top a partition's clock pin is fed from the
+tree only where the wire to it keeps this slew, and at the stage, among those
+above and one below its first feed, that gives the best hold at its pins.
 
 ``pclk`` has its own small tree at the west end of the band, and it reaches no
 partition.

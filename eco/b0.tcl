@@ -87,6 +87,22 @@ foreach mode $repair_modes {
     -hold_args {-skip_cell_moves} -design_args {-case_ports} \
     -route_args [list -output_drc $build/reports/eco_drc_$mode.rpt]
 }
+
+# the router's extraction reads long wires low, so the last repair runs on sign-off's extraction
+write_def $build/eco_check.def
+extract_finished $build/eco_check.def $build/eco_check.spef
+global_route -start_incremental
+# the mode read last goes first, since only the first switch away from func may be made
+foreach mode [concat $mode_read [lsearch -all -inline -not -exact $repair_modes $mode_read]] {
+  set ::env(SDC_MODE) $mode
+  read_timing
+  set mode_read $mode
+  read_finished_parasitics $build/eco_check.spef
+  repair_design -slew_margin $eco_slew_margin -case_ports
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -hold_missed_only
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc_check.rpt
 if {$mode_read ne "func"} {
   set ::env(SDC_MODE) func
   read_timing
@@ -119,9 +135,8 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # timing on extracted wires
-extract_parasitics {*}$extraction
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_finished $build/final.def $build/final.spef
+read_finished_parasitics $build/final.spef
 foreach scene $corners {
   report_checks -path_delay max -scenes $scene -group_path_count $report_paths -sort_by_slack \
     -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/final_setup_$scene.rpt

@@ -10,8 +10,5 @@ if {[info exists ::env(WRITE_LEF)]} {
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/views_$corner.spef
-read_spef $build/views_$corner.spef
+read_spef [need_finished_parasitics $build/final.spef $build/final.def]
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib

@@ -48,6 +48,45 @@ if {[llength $corners] > 1} {
   }
 }
 
+# parasitics of a finished layout by sign-off's extraction engine and rules: the router's own extraction
+# reads long clock wires up to a fifth lower (run r011). The digest names the layout that they describe
+proc extract_finished {def spef} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat $::tech_lef $::cell_lefs $::macro_lefs]
+  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  file delete $spef $spef.layout
+  exec $extractor -no_init -exit $::flow_dir/extract.tcl >& $spef.log
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction of $def wrote no parasitics, see $spef.log"
+  }
+  set channel [open $spef.layout w]
+  puts $channel [lindex [exec sha256sum $def] 0]
+  close $channel
+}
+
+# parasitics are used only with the layout that they were extracted from
+proc need_finished_parasitics {spef def} {
+  set channel [open $spef.layout]
+  set digest [string trim [read $channel]]
+  close $channel
+  if {$digest ne [lindex [exec sha256sum $def] 0]} {
+    error "$spef was extracted from another layout than $def"
+  }
+  return $spef
+}
+
+# one file for every corner, read for each by name
+proc read_finished_parasitics {spef} {
+  if {[llength $::corners] > 1} {
+    foreach scene $::corners {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def

@@ -8,17 +8,14 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# the databases are written before extraction, which drops the router's patches
 save_stage 12_final
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_finished $build/final.def $build/final.spef
+read_finished_parasitics $build/final.spef
 
 foreach scene $corners {
   report_checks -path_delay max -scenes $scene -group_path_count $report_paths -sort_by_slack \

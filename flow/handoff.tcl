@@ -1,23 +1,24 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/12_final.odb
 set out $::env(HANDOFF_DIR)
+set mode $::env(SDC_MODE)
 file mkdir $out/reports
 
-# each mode's constraints as the layout reads them, and its timing at this session's corner
-foreach mode {func shift} {
-  set ::env(SDC_MODE) $mode
-  read_timing
-  read_spef $build/final.spef
-  if {[info exists ::env(WRITE_SDC)]} {
-    write_sdc $out/${design}_$mode.sdc
-  }
-  set name $out/reports/${design}_${mode}_[string tolower $corner]
-  report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > ${name}_setup.rpt
-  report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > ${name}_hold.rpt
-  report_worst_slack -max > ${name}_summary.rpt
-  report_worst_slack -min >> ${name}_summary.rpt
-  report_tns >> ${name}_summary.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> ${name}_summary.rpt
+# the level's constraints as sign-off reads them, without the flow's repair margins, and the
+# parasitics of this very layout from sign-off's extraction engine
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef [need_finished_parasitics $build/final.spef $build/final.def]
+if {[info exists ::env(WRITE_SDC)]} {
+  write_sdc $out/${design}_$mode.sdc
 }
+
+set name $out/reports/${design}_${mode}_[string tolower $corner]
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > ${name}_setup.rpt
+report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > ${name}_hold.rpt
+report_worst_slack -max -digits 1 > ${name}_summary.rpt
+report_worst_slack -min -digits 1 >> ${name}_summary.rpt
+report_tns -digits 1 >> ${name}_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> ${name}_summary.rpt

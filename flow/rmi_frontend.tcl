@@ -53,7 +53,9 @@ set report_paths 20
 # typical corner under the 60 ps that sign-off allows
 set clock_layers {M4 M6}
 set clock_wire_layer M5
-set clock_slew 55
+# the layout tool's estimate reads the strip's long branch wires up to a fifth below sign-off's
+# extraction (63.1 ps at SS against 52.9, run r011), so its tree is aimed that much lower
+set clock_slew 45
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_target $partition_clock_insertion
 set clock_pad_buffer BUFx4_ASAP7_75t_L

@@ -84,25 +84,34 @@ proc sram_lib {} {
   return [need_file $::root/macros/$::sram/${::sram}_tt.lib]
 }
 
-# extracted parasitics of a level at one corner: sign-off's, else the flow's own, and
-# neither when older than the layout that they should describe
+# extracted parasitics of a level at one corner: sign-off's, else the flow's own, each only when
+# it was extracted from this very layout, which the digest of the layout's DEF decides
+proc layout_digest {path} {
+  return [lindex [exec sha256sum $path] 0]
+}
 proc extracted_spef {design corner layout} {
-  set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]
-  set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/$design$::signoff_suffix/parasitics/*.spef] "*$corner*"]
-  set candidates {}
-  if {[llength $found] == 1} {
-    lappend candidates [list [lindex $found 0] "sign-off's extraction"]
+  if {![file exists $layout]} {
+    puts "note: $layout is missing, so no parasitics can be matched to it"
+    return {}
   }
-  lappend candidates [list $::pnr_build/$design/final.spef "the flow's extraction"]
-  foreach candidate $candidates {
-    set spef [lindex $candidate 0]
-    if {[file exists $spef] && [file size $spef] > 0} {
-      if {[file mtime $spef] < [file mtime $layout]} {
-        puts "note: $spef is older than $layout and is not used"
-        continue
-      }
-      return $candidate
+  set digest [layout_digest $layout]
+  set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]/$design$::signoff_suffix
+  set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/parasitics/*.spef] "*$corner*"]
+  if {[llength $found] == 1 && [file exists $signoff_build/layout/final.def]} {
+    if {[layout_digest $signoff_build/layout/final.def] eq $digest} {
+      return [list [lindex $found 0] "sign-off's extraction"]
     }
+    puts "note: sign-off's parasitics of $design describe another layout than $layout"
+  }
+  set spef [file rootname $layout].spef
+  if {[file exists $spef] && [file size $spef] > 0 && [file exists $spef.layout]} {
+    set channel [open $spef.layout]
+    set recorded [string trim [read $channel]]
+    close $channel
+    if {$recorded eq $digest} {
+      return [list $spef "the flow's extraction by sign-off's engine"]
+    }
+    puts "note: $spef describes another layout than $layout"
   }
   return {}
 }

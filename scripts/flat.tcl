@@ -11,7 +11,7 @@ proc flat_sources {corner} {
       routed {
         set final [need_file $::pnr_build/$design/final.v]
         set netlist [need_file [optional FLAT_NETLIST_$design $final]]
-        set extracted [extracted_spef $design $corner $final]
+        set extracted [extracted_spef $design $corner [file rootname $final].def]
         if {[llength $extracted] == 0} {
           stop "no extracted SPEF of $design at $corner"
         }
