@@ -1,7 +1,7 @@
 HANDOFF_BUILD ?= build/handoff
 
 # the views of one level of one revision: $(1) revision, $(2) its layouts, $(3) its constraints,
-# $(4) level. Each corner's timing, and each of the top's own timing views, in a session of its own
+# $(4) level. The timing of each corner and mode, and each of the top's own timing views, in a session of its own
 handoff_env = DESIGN=$(4) BUILD_DIR=$(2)/$(4) SDC=$(3)/$(4).sdc
 define handoff_level
 $(HANDOFF_BUILD)/$(1)/$(4).done: $(2)/$(4)/final.gds $(2)/$(4)/12_final.odb flow/handoff.tcl flow/abstract.tcl \
@@ -13,9 +13,11 @@ $(HANDOFF_BUILD)/$(1)/$(4).done: $(2)/$(4)/final.gds $(2)/$(4)/12_final.odb flow
 	    || { tail -20 $(HANDOFF_BUILD)/$(1)/$(4)_abstract_$$$$corner.log; exit 1; }; \
 	done)
 	for corner in $(PNR_CORNERS); do \
-	  env $(handoff_env) CORNER=$$$$corner HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) $$$$([ $$$$corner = SS ] && echo WRITE_SDC=1) \
-	    $(PNR) -exit flow/handoff.tcl > $(HANDOFF_BUILD)/$(1)/$(4)_timing_$$$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_BUILD)/$(1)/$(4)_timing_$$$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    env $(handoff_env) CORNER=$$$$corner SDC_MODE=$$$$mode HANDOFF_DIR=$(HANDOFF_BUILD)/$(1) $$$$([ $$$$corner = SS ] && echo WRITE_SDC=1) \
+	      $(PNR) -exit flow/handoff.tcl > $(HANDOFF_BUILD)/$(1)/$(4)_timing_$$$${corner}_$$$$mode.log 2>&1 \
+	      || { tail -20 $(HANDOFF_BUILD)/$(1)/$(4)_timing_$$$${corner}_$$$$mode.log; exit 1; }; \
+	  done; \
 	  cp $(2)/$(4)/$(4)_$$$$corner.lib $(HANDOFF_BUILD)/$(1)/$(4)_$$$$(echo $$$$corner | tr A-Z a-z).lib; \
 	done
 	cp $(2)/$(4)/final.gds $(HANDOFF_BUILD)/$(1)/$(4).gds
