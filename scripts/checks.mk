@@ -37,7 +37,7 @@ check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2);
 CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state
 CHECKS_B0 = check-b0-freeze
 checks checks-bad:
-	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0))); do \
+	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
 	done; exit $$status
 
@@ -133,19 +133,24 @@ check-flat-timing-placed: $(foreach level,$(CHECK_LEVELS),$(CHECKS_BUILD)/flat/e
 	  $(call check_run,FLAT_SOURCE=placed CORNER=$$corner MODE=$$mode $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat/placed_$${corner}_$$mode.log,flat_timing) || failed=1; \
 	done; done; exit $${failed:-0}
 
-# a routed run must refuse to time without the parasitics of every level
+# a routed run must refuse to time on parasitics of another layout: each level's netlist and SPEF
+# beside a layout that differs from the one that the SPEF was extracted from
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)/flat_bad/signoff $(CHECKS_BUILD)/flat_bad/pnr
 	@for level in $(CHECK_LEVELS); do \
 	  mkdir -p $(CHECKS_BUILD)/flat_bad/pnr/$$level; \
-	  ln -sf $(abspath $(LAYOUT_BUILD))/$$level/final.v $(CHECKS_BUILD)/flat_bad/pnr/$$level/final.v; \
+	  for file in final.v final.spef final.spef.layout; do \
+	    ln -sf $(abspath $(LAYOUT_BUILD))/$$level/$$file $(CHECKS_BUILD)/flat_bad/pnr/$$level/$$file; \
+	  done; \
+	  echo "# not the layout of $$level's final.spef" > $(CHECKS_BUILD)/flat_bad/pnr/$$level/final.def; \
 	done
 	@if $(call check_run,LAYOUT_BUILD=$(CHECKS_BUILD)/flat_bad/pnr SIGNOFF_BUILD=$(CHECKS_BUILD)/flat_bad/signoff \
 	  CORNER=SS MODE=func $(STA) -no_init -exit scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_bad/timing.log,flat_timing); then \
-	  echo "check-flat-timing-bad: timed without parasitics"; exit 1; \
+	  echo "check-flat-timing-bad: timed on parasitics of another layout"; exit 1; \
 	fi
+	@grep -q '^note: .*final.spef describes another layout than' $(CHECKS_BUILD)/flat_bad/timing.log
 	@grep -q '^FAIL no extracted SPEF' $(CHECKS_BUILD)/flat_bad/timing.log
-	@echo "check-flat-timing-bad: refused to time without parasitics"
+	@echo "check-flat-timing-bad: refused to time on parasitics of another layout"
 
 # clock arrival across the hierarchy
 

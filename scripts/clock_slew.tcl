@@ -15,7 +15,7 @@ if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> 
   stop "no max transition on the design in $sdc"
 }
 set bars [dict create TT 60.0 SS $sdc_limit FF $sdc_limit]
-set targets [dict create TT {55 A0} SS {80 A0 90 B0} FF {}]
+set targets [dict create TT {55 A0} SS {55 A0} FF {}]
 if {![dict exists $bars $corner]} {
   stop "unknown corner $corner"
 }
