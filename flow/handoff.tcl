@@ -4,11 +4,12 @@ set out $::env(HANDOFF_DIR)
 set mode $::env(SDC_MODE)
 file mkdir $out/reports
 
-# the level's constraints as sign-off reads them, without the flow's repair margins, and the
-# parasitics of this very layout from sign-off's extraction engine
+# the parasitics of this very layout from sign-off's extraction engine, and the level's constraints
+# as sign-off reads them, without the flow's repair margins. The parasitics come first, because the
+# port budgets count from the registers' mean clock arrival, which they move
+read_spef [need_finished_parasitics $build/final.spef $build/final.def]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef [need_finished_parasitics $build/final.spef $build/final.def]
 if {[info exists ::env(WRITE_SDC)]} {
   write_sdc $out/${design}_$mode.sdc
 }
