@@ -11,50 +11,68 @@ are specified in the Taormina-RMI interface specification.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from a clean checkout and
-writes them to ``build/handoff/a0/`` and ``build/handoff/b0/``. The table names
-the top's files. ``rmi_slice`` and ``rmi_frontend`` have the same set, for the
-chip's own flat timing, and ``reports/`` holds setup and hold reports and a
-summary of every level in each mode at SS, TT and FF. These reports time the
-layout on the layout tool's own extraction, which reads hold a few ps apart
-from sign-off's (the front end's A0 hold at FF is +0.1 ps there and +6.8 ps at
-sign-off). Sign-off's figures, in ``runs/``, are the ones that the revisions are
-signed off by.
+``make handoff`` writes the views of both revisions to ``build/handoff/a0/``
+and ``build/handoff/b0/`` from the databases of the release run. Each level
+(``rmi_top``, and ``rmi_slice`` and ``rmi_frontend`` for the chip's own flat
+timing) has the files below. The SPEF of a level is extracted from its finished
+layout by the same engine, rules and via resistances as sign-off's, and the
+timing reports are read on it with the level's constraints as sign-off reads
+them, so their worst slacks equal sign-off's figures in ``runs/``. The timer
+that writes the reports and the Liberty views is the layout tool's, which
+agreed with sign-off's to within 1.0 ps on setup, 0.3 ps on hold and 0.1 ps on
+slew on one layout and one SPEF (run r011).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 24 36 40
 
    * - View
      - File
-     - Notes
+     - For
    * - Layout
-     - ``rmi_top.gds``
-     - Partitions merged. The SRAMs are abstract cells with no drawn content.
+     - ``NAME.gds``
+     - Tape-out. The top's file has the partitions merged. The SRAMs are
+       abstract cells with no drawn content.
    * - Abstract
-     - ``rmi_top.lef``
-     - Pins, obstructions and the M7 supply straps
-   * - Timing
-     - ``rmi_top_ss.lib``, ``rmi_top_tt.lib``, ``rmi_top_ff.lib``
-     - SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, FF at 0.77 V and 0 C
+     - ``NAME.lef``
+     - Placement and routing of the chip: pins, obstructions and supply pins
+       (M7 straps at the top, M6 straps on a partition)
+   * - Timing model
+     - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - Chip timing at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C). Each corner is written in a session of its own from an SDC without
+       driving cells, so its arcs hold neither another corner's delays nor an
+       input driver's.
    * - Netlist
-     - ``rmi_top.v``
-     - The top's own cells with each partition as an instance, scan chains
-       stitched. The partitions' netlists are ``rmi_slice.v`` and
-       ``rmi_frontend.v``.
+     - ``NAME.v``
+     - The level's own cells, scan chains stitched, each partition an instance
+       at the top
    * - Parasitics
-     - ``rmi_top.spef``
-     - One file, because the PDK has one set of RC rules
+     - ``NAME.spef``
+     - Flat timing of the chip. One file serves every corner, because the PDK
+       has one set of RC rules.
    * - Constraints
-     - ``rmi_top_func.sdc``, ``rmi_top_shift.sdc``
-     - One per mode, clocks named ``clk`` and ``pclk``
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - The level's constraints in each mode, clocks named ``clk`` and ``pclk``
+   * - Timing reports
+     - ``reports/NAME_MODE_CORNER_{setup,hold,summary}.rpt``
+     - The worst setup and hold paths and a summary with slew, capacitance and
+       fanout violators, at SS, TT and FF in both modes
 
-The SRAM ``rmi_sram_1r1w_128x64`` has no GDS and only a typical Liberty view,
-because the PDK has no two-port memory and the project generates its abstract.
-The chip must provide a memory with the same LEF, pins and timing. Every timing
-and IR-drop figure that rests on the SRAM's abstract is an estimate, and the
-Liberty views of ``rmi_top`` carry this uncertainty. The SRAM's LEF, Liberty and
-behavioral model are shipped with the macro.
+The SRAM ``rmi_sram_1r1w_128x64`` is an abstract that the project generates,
+because the PDK has no two-port memory. Its LEF, Liberty view and behavioral
+model are shipped with the macro, and the chip must provide a memory with the
+same LEF, pins and timing. The abstract has these limits:
+
+- It has no drawn content, so the GDS holds an empty cell for it, and DRC and
+  LVS see only its pins and obstructions.
+- It has one typical Liberty view (access 218 ps, setup and hold 50 ps), which
+  every corner reads.
+- Its power is modeled as 1.5 mW for each SRAM.
+
+Every timing and IR-drop figure that rests on the abstract is therefore an
+estimate, and the Liberty views of ``rmi_slice`` and ``rmi_top`` carry this
+uncertainty.
 
 Clocks and resets
 -----------------
@@ -84,6 +102,56 @@ Software follows this sequence:
 
 The next block's set can be committed while the current block is being received
 or read, because it becomes active only at the next START.
+
+Clock insertion and skew
+------------------------
+
+The table gives the core clock's arrival from the ``clk`` pin of ``rmi_top``
+in mode ``func``, from the project's hierarchy clock check on the flat top of
+the release run (A0, sign-off's extraction engine). B0 keeps the tree, and its
+figures differ by the hold buffers' loads alone. Skew is the spread of the
+arrivals at a level's registers and SRAM clock pins, whose clocks are led a
+little ahead on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Pin, SS (ps)
+     - Inside, SS (ps)
+     - Mean, SS (ps)
+     - Skew, SS (ps)
+     - Mean, FF (ps)
+     - Skew, FF (ps)
+   * - ``rmi_frontend``
+     - 237.9
+     - 208.8
+     - 446.7
+     - 39.8
+     - 270.1
+     - 31.6
+   * - ``rmi_slice`` (four copies)
+     - 217.7 to 221.3
+     - 212.5 to 212.7
+     - 430.1 to 434.1
+     - 80.5
+     - 258.9 to 262.9
+     - 49.9
+   * - ``rmi_top`` own registers
+     - none
+     - none
+     - 416.2
+     - 14.2
+     - 254.8
+     - 12.8
+
+Across every pair of registers that talk through a partition pin, clocks lie
+at most 37.2 ps apart at SS and 21.5 ps at FF, within the port skew limits of
+50 and 30 ps. The chip's clock tree must balance the macro's port registers,
+which sit in ``rmi_frontend`` at a mean of 446.7 ps at SS and 270.1 ps at FF
+from the ``clk`` pin, against the register file's. The Liberty views of
+``rmi_top`` carry these latencies in their arcs.
 
 Port timing
 -----------
@@ -147,8 +215,37 @@ every other chain on ``clk``.
 The PDK's scan flop (SDFH) has only an inverted output, so each flop on a chain
 inverts the data that passes through it. The pattern tool must account for this,
 and a chain's overall polarity follows the parity of its length. The chains are
-stitched after placement, and their lengths and order can be read from the
-netlist.
+stitched after placement, and their order can be read from the netlist. Their
+lengths, as the project's scan check traced them on the release run's netlists,
+are these. B0 adds no flop, so they hold for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Flops
+   * - 0 to 3
+     - ``clk``
+     - 1,835, 1,835, 1,835, 1,836
+     - ``rmi_frontend``
+   * - 4 + 4s to 7 + 4s
+     - ``clk``
+     - 1,245, 1,246, 1,246, 1,246
+     - ``rmi_slice`` instance s (``u_slice0`` to ``u_slice3``)
+   * - 20 to 22
+     - ``clk``
+     - 541 each
+     - The top's own core-clock flops
+   * - 23
+     - ``pclk``
+     - 394
+     - The APB registers
+
+A chain with an odd number of flops (0 to 2, 4 + 4s and 20 to 22) returns the
+data inverted at ``scan_out``, and the others return it as it was shifted in.
 
 Partition ports
 ---------------
@@ -332,3 +429,19 @@ chains are stitched after placement.
      - out
      - 7
      - Number of LLR additions that saturated in this cycle
+
+B0
+--
+
+B0 is A0 after the hold and transition ECO. It is timed at 10 ps of hold
+uncertainty and a maximum transition of 90 ps, against A0's 5 ps and 120 ps.
+The outline, pins and their order, macros, power grid and clock tree are A0's,
+which sign-off's frozen check and the project's B0 freeze check confirm, so the
+LEF of every level is the same in both revisions and the chip's floorplan, grid
+and clock tree need no change between them. B0 adds hold buffers and resizes
+and buffers cells for slew. It moved 0, 49 and 0 of A0's placed cells in the
+slice, the front end and the top (at most 2% allowed), and each level is proved
+equal to A0's netlist. The B0 netlist, GDS, SPEF, Liberty views and reports
+replace A0's, and the B0 SDC files hold the tightened uncertainty and
+transition limit, which the chip's own timing must apply to the macro's
+surroundings as well.

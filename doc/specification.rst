@@ -661,6 +661,72 @@ registers keep their polarity. Its planned size is therefore corrected to about
 twice each level's estimate, so that runaway growth fails while normal synthesis
 spread does not. They are not the estimates, which this table keeps beside them.
 
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each level's routed A0 cells of the release run by class
+(``make cell-classes``, which also gives the areas and B0's counts). Taps,
+fillers and decaps are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - ``rmi_slice``
+     - ``rmi_frontend``
+     - ``rmi_top`` own
+   * - Logic
+     - 10,374
+     - 29,986
+     - 2,255
+   * - Flip-flops
+     - 4,983
+     - 7,341
+     - 2,031
+   * - Clock gates
+     - 9
+     - 11
+     - 1
+   * - Inverters on flip-flop outputs
+     - 2,432
+     - 3,701
+     - 1,950
+   * - Port buffers
+     - 724
+     - 995
+     - 1,128
+   * - Hold buffers
+     - 3,223
+     - 4,800
+     - 920
+   * - Clock tree
+     - 172
+     - 505
+     - 121
+   * - Design-rule and timing repair buffers
+     - 3,675
+     - 10,308
+     - 11,860
+   * - Total
+     - 25,592
+     - 57,647
+     - 20,266
+   * - Synthesized
+     - 18,121
+     - 42,398
+     - 6,235
+
+The design places 180,281 cells in A0 (four slices, the front end and the top)
+and 183,748 in B0, against 121,117 after synthesis and the estimate of about
+111,000. The logic, flip-flops and their inverters stay as synthesized. The
+growth is buffers that the layout adds: design-rule and timing repair buffers
+(3,675, 10,308 and 11,860), hold buffers (3,223, 4,800 and 920 in A0, 3,837,
+5,761 and 920 in B0), one buffer on each port and the clock trees. At the top
+the repair buffers more than double its own cells, because its 1,100 pass-through
+and crossbar wires run up to 190 um between the partitions and are buffered
+for slew. B0 adds its hold buffers and nothing else of note.
+
 ECO for B0
 ----------
 
