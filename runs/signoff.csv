@@ -5,37 +5,37 @@ rmi_frontend,bench_cycles,8265
 rmi_frontend,bench_peak_llrs_per_cycle,64
 rmi_frontend,bench_read_latency_cycles,7
 rmi_frontend,bench_sustained_llrs_per_cycle,58.16
-rmi_frontend,cell_area_um2,7862.56
+rmi_frontend,cell_area_um2,7865.27
 rmi_frontend,core_area_um2,16004.6
 rmi_frontend,die_area_um2,16420.9
 rmi_frontend,excepted_endpoints,0
 rmi_frontend,exceptions,2
-rmi_frontend,hold_slack_ns,0.006848
+rmi_frontend,hold_slack_ns,0.001745
 rmi_frontend,period_ns,1
-rmi_frontend,power_mw,15.3745
-rmi_frontend,setup_slack_ns,0.013893
+rmi_frontend,power_mw,15.8519
+rmi_frontend,setup_slack_ns,0.027575
 rmi_frontend,synth_cells,42398
 rmi_frontend,timed_endpoints,32180
-rmi_frontend,wire_length_um,468091
+rmi_frontend,wire_length_um,478415
 rmi_frontend_b0,bench_activity_from_ns,578
 rmi_frontend_b0,bench_activity_to_ns,7961
 rmi_frontend_b0,bench_cycles,8265
 rmi_frontend_b0,bench_peak_llrs_per_cycle,64
 rmi_frontend_b0,bench_read_latency_cycles,7
 rmi_frontend_b0,bench_sustained_llrs_per_cycle,58.16
-rmi_frontend_b0,cell_area_um2,7927.19
+rmi_frontend_b0,cell_area_um2,7937.12
 rmi_frontend_b0,core_area_um2,16004.6
 rmi_frontend_b0,die_area_um2,16420.9
 rmi_frontend_b0,excepted_endpoints,0
 rmi_frontend_b0,exceptions,2
-rmi_frontend_b0,hold_slack_ns,0.004962
-rmi_frontend_b0,moved_cells_pct,0.18929
+rmi_frontend_b0,hold_slack_ns,0.005348
+rmi_frontend_b0,moved_cells_pct,0.0850001
 rmi_frontend_b0,period_ns,1
-rmi_frontend_b0,power_mw,15.4401
-rmi_frontend_b0,setup_slack_ns,0.009488
-rmi_frontend_b0,synth_cells,58112
+rmi_frontend_b0,power_mw,15.9163
+rmi_frontend_b0,setup_slack_ns,0.0089
+rmi_frontend_b0,synth_cells,57647
 rmi_frontend_b0,timed_endpoints,32180
-rmi_frontend_b0,wire_length_um,469237
+rmi_frontend_b0,wire_length_um,479641
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
@@ -79,36 +79,36 @@ rmi_top,bench_cycles,8265
 rmi_top,bench_peak_llrs_per_cycle,64
 rmi_top,bench_read_latency_cycles,7
 rmi_top,bench_sustained_llrs_per_cycle,58.16
-rmi_top,cell_area_um2,2389.17
+rmi_top,cell_area_um2,2345.76
 rmi_top,core_area_um2,90190.2
 rmi_top,die_area_um2,90845.6
 rmi_top,excepted_endpoints,1544
 rmi_top,exceptions,10
-rmi_top,hold_slack_ns,0.011313
+rmi_top,hold_slack_ns,0.00836
 rmi_top,max_delays_ns,1
 rmi_top,period_ns,1
-rmi_top,power_mw,97.0261
-rmi_top,setup_slack_ns,0.20863
+rmi_top,power_mw,97.451
+rmi_top,setup_slack_ns,0.157766
 rmi_top,synth_cells,6235
 rmi_top,timed_endpoints,17342
-rmi_top,wire_length_um,417783
+rmi_top,wire_length_um,419296
 rmi_top_b0,bench_activity_from_ns,578
 rmi_top_b0,bench_activity_to_ns,7961
 rmi_top_b0,bench_cycles,8265
 rmi_top_b0,bench_peak_llrs_per_cycle,64
 rmi_top_b0,bench_read_latency_cycles,7
 rmi_top_b0,bench_sustained_llrs_per_cycle,58.16
-rmi_top_b0,cell_area_um2,2389.46
+rmi_top_b0,cell_area_um2,2346.24
 rmi_top_b0,core_area_um2,90190.2
 rmi_top_b0,die_area_um2,90845.6
 rmi_top_b0,excepted_endpoints,1544
 rmi_top_b0,exceptions,10
-rmi_top_b0,hold_slack_ns,0.006313
+rmi_top_b0,hold_slack_ns,0.007556
 rmi_top_b0,max_delays_ns,1
 rmi_top_b0,moved_cells_pct,0
 rmi_top_b0,period_ns,1
-rmi_top_b0,power_mw,97.2505
-rmi_top_b0,setup_slack_ns,0.20863
-rmi_top_b0,synth_cells,20864
+rmi_top_b0,power_mw,97.6742
+rmi_top_b0,setup_slack_ns,0.142336
+rmi_top_b0,synth_cells,20266
 rmi_top_b0,timed_endpoints,17342
-rmi_top_b0,wire_length_um,417760
+rmi_top_b0,wire_length_um,419297
