@@ -17,10 +17,15 @@ and ``build/handoff/b0/`` from the databases of the release run. Each level
 timing) has the files below. The SPEF of a level is extracted from its finished
 layout by the same engine, rules and via resistances as sign-off's, and the
 timing reports are read on it with the level's constraints as sign-off reads
-them, so their worst slacks equal sign-off's figures in ``runs/``. The timer
-that writes the reports and the Liberty views is the layout tool's, which
-agreed with sign-off's to within 1.0 ps on setup, 0.3 ps on hold and 0.1 ps on
-slew on one layout and one SPEF (run r011).
+them. The timer that writes the reports and the Liberty views is the layout
+tool's, which agreed with sign-off's to within 1.0 ps on setup, 0.3 ps on hold
+and 0.1 ps on slew on one layout and one SPEF (run r011). The reports' worst
+slacks agree with sign-off's figures within 0.3 ps at the partitions and within
+0.6 ps on hold at the top (run r012). Two read lower than sign-off: the front
+end's setup in mode ``shift``, by up to 26 ps, because the reports apply the
+SDC's 5 ns budgets on the scan ports where sign-off applies its own port
+settings (the slack is about 4.8 ns), and the top's setup, by up to 6.8 ps at
+SS and TT, for a cause not traced. Sign-off's figures in ``runs/`` govern.
 
 .. list-table::
    :header-rows: 1

@@ -219,3 +219,124 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 20,867
      - 2,389
+   * - `r011 <r011-extraction-correlation.rst>`_
+     - 9ebe212
+     - rmi_frontend
+     - SIGNOFF PASS
+     - +27.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 57,647
+     - 7,865
+   * - `r011 <r011-extraction-correlation.rst>`_
+     - 9ebe212
+     - rmi_top
+     - routed, timing, power and routing checks pass
+     - +157.8
+     - 0
+     - +8.4
+     - 0
+     - not run
+     - 20,266
+     - 2,346
+   * - `r011 <r011-extraction-correlation.rst>`_
+     - 9ebe212
+     - rmi_slice B0
+     - SIGNOFF PASS
+     - +75.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,210
+     - 4,055
+   * - `r011 <r011-extraction-correlation.rst>`_
+     - 9ebe212
+     - rmi_frontend B0
+     - SIGNOFF PASS
+     - +8.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 58,636
+     - 7,937
+   * - `r011 <r011-extraction-correlation.rst>`_
+     - 9ebe212
+     - rmi_top B0
+     - routed, timing, power and routing checks pass
+     - +142.3
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 20,272
+     - 2,346
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_slice
+     - SIGNOFF PASS, release
+     - +76.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,592
+     - 4,007
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_frontend
+     - SIGNOFF PASS, release
+     - +27.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 57,647
+     - 7,865
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_top
+     - SIGNOFF PASS, release
+     - +157.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 20,266
+     - 2,346
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_slice B0
+     - SIGNOFF PASS, release
+     - +75.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,210
+     - 4,055
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_frontend B0
+     - SIGNOFF PASS, release
+     - +8.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 58,636
+     - 7,937
+   * - `r012 <r012-release.rst>`_
+     - 6ca89bc
+     - rmi_top B0
+     - SIGNOFF PASS, release
+     - +142.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 20,272
+     - 2,346

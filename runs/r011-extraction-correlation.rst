@@ -181,3 +181,41 @@ the search as it stands (920): offering it the stages one below its first feed a
 feed with the fewest pins within 15 ps of the margin (1,069). The count fell to 920 with the front end's new tree and
 views alone. The early front-end pin is therefore still the cause of most of the top's hold buffers, and it stays an
 open item.
+
+Results
+-------
+
+With these changes every level was laid out and changed for B0 again (commit 9ebe212), and signed off in place:
+whole runs of both partitions in both revisions passed, and runs of the top's timing, power, placement and routing
+checks in both revisions passed and wrote the figures that the record check compares (``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r009 and r010
+     - This run
+   * - Front end, setup at SS, A0 and B0
+     - +13.9 ps, +9.5 ps
+     - +27.6 ps, +8.9 ps
+   * - Front end, hold at FF, A0 and B0
+     - +6.8 ps, +5.0 ps
+     - +1.7 ps, +5.3 ps
+   * - Front end, worst clock-tree pin at SS and TT, sign-off's extraction
+     - 63.0 ps, 57.5 ps
+     - 49.9 ps, 44.4 ps
+   * - Top, setup at SS and hold at FF, A0
+     - +208.6 ps, +11.3 ps
+     - +157.8 ps, +8.4 ps
+   * - Top, hold buffers, share of cell area
+     - 1,736, 6.11%
+     - 920, 3.18%
+   * - IR drop summed over the levels, A0
+     - 1.72%
+     - 1.76%
+
+The front end's A0 hold at FF is thinner than before (+1.7 ps, on ``rdx_data`` to ``res_data``): its tree is deeper,
+and the repairs on global routes judged that path on the layout tool's estimate. It meets the limit, and B0 pads it.
+The top's setup fell by 51 ps with the front end's new views and stays 158 ps in hand. The slice's layout did not
+change. Its SRAM clock buffers read 65.6 ps at SS, over the 55 ps build target, which the clock-slew check now reports
+at SS too.
