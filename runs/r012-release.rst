@@ -24,8 +24,9 @@ Verdicts
    SIGNOFF PASS rmi_frontend_b0: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS rmi_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
-Every run's report says ``release: true``. ``antenna`` has nothing to judge on ASAP7, ``rebuilt`` and ``faults`` list
-no entry, ``macros`` has no macro in the front end, and ``frozen`` and ``levels`` apply to B0 and to the top only.
+Every run's report says ``release: true``. ``antenna`` is not applicable because the kit has no antenna rules,
+``rebuilt`` and ``faults`` list no entry, ``macros`` has no macro in the front end, and ``frozen`` and ``levels``
+apply to B0 and to the top only.
 
 The project's checks all passed: scan shift through 4, 4 and 24 chains, clock-tree slew at every corner and mode,
 the clock across the hierarchy, flat timing, the four-state runs (A0's checks only, since B0 changes no RTL), the B0
