@@ -34,7 +34,8 @@ check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2);
 
 # every check runs to its end and reports, even after another has failed. The B0 checks compare
 # B0 with A0 and run in checks-b0 only; checks-bad shows every check failing once
-CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state
+CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state \
+	check-release-layouts
 CHECKS_B0 = check-b0-freeze
 checks checks-bad:
 	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
@@ -284,6 +285,39 @@ check-b0-freeze-bad:
 	    { echo "check-b0-freeze-bad: the $$fault fault failed without the expected finding"; exit 1; }; \
 	done
 	@echo "check-b0-freeze-bad: every fault was found"
+
+# release 1.0: A0 and B0 keep the layouts that were released. runs/release-1.0.sha256 holds the
+# SHA-256 digests of their DEFs, written by sha256sum from the build of release run r012
+
+RELEASE_DIGESTS = runs/release-1.0.sha256
+
+# release_layouts(layouts, log): every level's DEF against its released digest
+release_layouts = $(call check_run,$(PYTHON) scripts/release_layouts.py --revision $(REVISION) --digests $(RELEASE_DIGESTS) $(1),$(2),release_layouts)
+
+check-release-layouts:
+ifneq ($(filter A0 B0,$(REVISION)),)
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "== $(REVISION) layouts in $(LAYOUT_BUILD) against release 1.0"
+	@$(call release_layouts,$(LAYOUT_BUILD),$(CHECKS_BUILD)/release_layouts.log)
+else
+	@echo "check-release-layouts: not run in $(REVISION), which has no released layout"
+endif
+
+# A0's slice with one placement row moved by a site
+check-release-layouts-bad:
+	@rm -rf $(CHECKS_BUILD)/release_bad; mkdir -p $(CHECKS_BUILD)/release_bad/rmi_slice
+	@for level in rmi_frontend rmi_top; do ln -s $(abspath $(PNR_BUILD))/$$level $(CHECKS_BUILD)/release_bad/$$level; done
+	$(PYTHON) tests/cases/shift_row.py $(PNR_BUILD)/rmi_slice/final.def $(CHECKS_BUILD)/release_bad/rmi_slice/final.def
+	@if $(MAKE) --no-print-directory check-release-layouts REVISION=A0 LAYOUT_BUILD=$(CHECKS_BUILD)/release_bad \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/release_bad > $(CHECKS_BUILD)/release_bad/check.log 2>&1; then \
+	  echo "check-release-layouts-bad: the changed layout was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL rmi_slice: ' $(CHECKS_BUILD)/release_bad/release_layouts.log && grep -qx 'release_layouts: 1 miss(es)' $(CHECKS_BUILD)/release_bad/release_layouts.log || \
+	  { cat $(CHECKS_BUILD)/release_bad/check.log; echo "check-release-layouts-bad: the run failed without the finding"; exit 1; }
+	@grep '^FAIL' $(CHECKS_BUILD)/release_bad/release_layouts.log
+	@echo "check-release-layouts-bad: the changed layout was found"
+
+.PHONY: check-release-layouts check-release-layouts-bad
 
 # report excerpts for run records, not checks
 
