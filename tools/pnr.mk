@@ -3,7 +3,7 @@ PNR_PARTITIONS = rmi_slice rmi_frontend
 PNR_LEVELS = $(PNR_PARTITIONS) rmi_top
 PNR_CORNERS = SS TT FF
 PNR_REPAIR_CORNERS = SS FF
-SYNTH_NETLIST ?= build/synth/$(1)/netlist.v
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(1)/netlist.v
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PNR_SRAM_VIEWS = $(addprefix macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64,.lef _tt.lib)
@@ -15,7 +15,15 @@ PNR_STAGE_ENV_10_grt = CORNERS="$(PNR_REPAIR_CORNERS)"
 PNR_STAGE_ENV_11_route = CORNERS="$(PNR_REPAIR_CORNERS)"
 PNR_STAGE_ENV_12_final = CORNERS="$(PNR_CORNERS)"
 
-pnr_env = DESIGN=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=constraints/$(1).sdc
+# a later stepping lays out in its own folder, with its own constraints and the settings of
+# flow/REVISION/ over the level's own, which count stage by stage as the level's do; PNR_SDC_INPUTS
+# lists every file that its constraints read
+PNR_REVISION ?=
+PNR_SDC_DIR ?= constraints
+PNR_SDC_INPUTS ?= $(PNR_SDC_DIR)/$(1).sdc
+
+pnr_env = DESIGN=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=$(PNR_SDC_DIR)/$(1).sdc \
+	$(if $(PNR_REVISION),FLOW_REVISION=$(PNR_REVISION))
 pnr_run = $(call pnr_env,$(1)) $(PNR_STAGE_ENV_$(3)) $(PNR) -exit flow/$(2).tcl > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -30 $(PNR_BUILD)/$(1)/$(3).log; rm -f $(PNR_BUILD)/$(1)/$(3).odb; exit 1; }
 
@@ -28,7 +36,8 @@ pnr_section = awk -v want="$(subst _, ,$(2))" -v on=$(3) 'BEGIN { count = split(
 	for (i = 1; i <= count; i++) { gsub("_", " ", names[i]); label["\# " names[i]] = 1 } } \
 	($$0 in label) { on = ($$0 == "\# " want) } on' flow/$(1).tcl
 pnr_checksum = { cat flow/$(2).tcl flow/common.tcl $(if $(4),$(PNR_BUILD)/$(1)/$(4).sum) $(5); \
-	$(call pnr_section,$(1),$(3),$(if $(4),0,1)); } | sha256sum
+	$(call pnr_section,$(1),$(3),$(if $(4),0,1)); \
+	$(if $(PNR_REVISION),$(call pnr_section,$(PNR_REVISION)/$(1),$(3),$(if $(4),0,1));) } | sha256sum
 pnr_stamp = $(call pnr_checksum,$(1),$(2),$(3),$(4),$(5)) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # one stage: $(1) level, $(2) stage, $(3) script, $(4) label of its settings, $(5) stage before,
@@ -44,7 +53,7 @@ endef
 # stages of one level: $(2) files that the floorplan reads besides the netlist and constraints,
 # $(3) the layouts of the partitions for the merge
 define pnr_level
-$(call pnr_stage,$(1),1_floorplan,floorplan,floorplan,,$(call SYNTH_NETLIST,$(1)) constraints/$(1).sdc $(2))
+$(call pnr_stage,$(1),1_floorplan,floorplan,floorplan,,$(call SYNTH_NETLIST,$(1)) $(call PNR_SDC_INPUTS,$(1)) $(2))
 $(call pnr_stage,$(1),2_macros,macros,macros,1_floorplan)
 $(call pnr_stage,$(1),3_pins,pins,pins,2_macros)
 $(call pnr_stage,$(1),4_power,power,power,3_pins)
