@@ -6,6 +6,9 @@ set root [file dirname $flow_dir]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 source $flow_dir/$design.tcl
+if {[info exists ::env(FLOW_REVISION)]} {
+  source $flow_dir/$::env(FLOW_REVISION)/$design.tcl
+}
 set_thread_count $threads
 
 # libraries: one corner, or several from the tree on, where repair must see slow and fast at once

@@ -4,6 +4,12 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-global_placement -timing_driven -density $place_density
+# a level may keep the placer's own buffers and sizes out of the netlist, so that the repair stage
+# adds only what the placed design needs
+set options {}
+if {[info exists place_keep_repairs] && !$place_keep_repairs} {
+  lappend options -keep_resize_below_overflow 0
+}
+global_placement -timing_driven -density $place_density {*}$options
 
 save_stage 6_place

@@ -9,6 +9,24 @@ file mkdir $build/reports
 estimate_parasitics -placement
 buffer_ports {*}$port_buffers
 
+# a level may size each scan flip-flop up until its own output meets a slew aim (ps, slow corner)
+# or the largest size is reached, since a larger flip-flop costs less area than a repeater behind it
+if {[info exists flop_slew_aim]} {
+  set resized 0
+  foreach flop [get_cells -filter "ref_name =~ SDFHx*"] {
+    set output [get_pins [get_full_name $flop]/QN]
+    regexp {^SDFHx(\d)_(\w+)$} [get_property $flop ref_name] - size library
+    if {$size < 4 && [get_property $output slew_max] > $flop_slew_aim} {
+      incr resized
+    }
+    while {$size < 4 && [get_property $output slew_max] > $flop_slew_aim} {
+      incr size
+      replace_cell $flop SDFHx${size}_$library
+    }
+  }
+  puts "flip-flops: $resized sized up to a slew of $flop_slew_aim ps at the output"
+}
+
 # case analysis holds the test controls in both modes and hides their loads from repair, so it
 # is lifted while the design rules are repaired where their nets reach across the die
 if {$repair_test_controls} {
