@@ -12,3 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef [need_finished_parasitics $build/final.spef $build/final.def]
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+
+# the mean clock arrival at the block's registers from its clock pin (ps), which the top's tree
+# may aim its feed by
+set channel [open $build/${design}_$corner.insertion w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel

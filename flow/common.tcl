@@ -9,6 +9,11 @@ source $flow_dir/$design.tcl
 if {[info exists ::env(FLOW_REVISION)]} {
   source $flow_dir/$::env(FLOW_REVISION)/$design.tcl
 }
+
+# settings of the layout tool's own for the stepping, beside its commands
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
 set_thread_count $threads
 
 # libraries: one corner, or several from the tree on, where repair must see slow and fast at once
@@ -90,6 +95,15 @@ proc read_finished_parasitics {spef} {
   }
 }
 
+# wire estimates of the platform; a level may price signal wires on the layers that its long nets
+# take, where the router's choice of layers by resistance puts them
+proc wire_estimates {} {
+  source $::platform/setRC.tcl
+  if {[info exists ::signal_estimate_layers]} {
+    set_wire_rc -signal -layers $::signal_estimate_layers
+  }
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
@@ -113,7 +127,7 @@ proc read_timing {} {
   set ::timing_mode $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  source $::platform/setRC.tcl
+  wire_estimates
   set_wire_rc -clock -layer $::clock_wire_layer
   set_max_transition -clock_path $::clock_slew [all_clocks]
   foreach {ports margin} $::port_hold_margin {
@@ -121,6 +135,19 @@ proc read_timing {} {
     set_output_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports -filter "direction == output" $ports]
   }
   set_dont_use $::dont_use
+}
+
+# hold repair to the level's margin; a level may free delay cells for it alone, which give more
+# delay for their area than the buffers that setup repair uses
+proc repair_hold {} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+  repair_timing -hold -hold_margin $::hold_margin {*}$options
+  if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
 }
 
 # case analysis holds the test controls and hides their loads from repair, so where their nets

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/8_placed.odb
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+wire_estimates
 set_dont_use $dont_use
 file mkdir $build/reports
 
@@ -209,7 +209,9 @@ foreach inst $memory_clocks {
 
 # top: the tree builder balances a partition's pin against the earliest register in its view,
 # so each partition is fed where the worst hold at its pins is best: as built, or behind a
-# buffer of its own, of one of a few sizes, at a stage nearer the root
+# buffer of its own, of one of a few sizes, at a stage nearer the root. With the aim "arrival"
+# the feed is the one that brings the partition's registers, at their own mean insertion from
+# its timing view's run, nearest the mean arrival at the top's registers at the slow corner
 proc worst_hold {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -223,6 +225,18 @@ proc worst_hold {inst} {
 
 # the worst slew on the pins of some nets, which must stay under the tree's aim: a feed far up
 # the tree is a long wire to the partition's pin
+proc feed_score {inst} {
+  if {![info exists ::partition_feed_aim] || $::partition_feed_aim eq "hold"} {
+    return [worst_hold $inst]
+  }
+  set master [[$inst getMaster] getName]
+  set channel [open $::blocks/$master/${master}_SS.insertion]
+  set insertion [string trim [read $channel]]
+  close $channel
+  set arrival [expr {[clock_arrival $inst clk] + $insertion}]
+  return [expr {-abs($arrival - [mean_clock_arrival clk SS])}]
+}
+
 proc worst_slew {nets} {
   set worst 0.0
   foreach net $nets {
@@ -250,7 +264,7 @@ if {$macro_plan eq "partitions"} {
     set pin [$inst findITerm clk]
     set start [$pin getNet]
     estimate_parasitics -global_routing
-    set tried [list [list [worst_hold $inst] "" "" [worst_slew [list $start]]]]
+    set tried [list [list [feed_score $inst] "" "" [worst_slew [list $start]]]]
     global_route -start_incremental
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $partition_clock_buffers 0]] [$inst getName]_clock_buffer]
     set net [odb::dbNet_create $block [$inst getName]_clock]
@@ -270,7 +284,7 @@ if {$macro_plan eq "partitions"} {
         $buffer swapMaster [$db findMaster $master]
         global_route -end_incremental
         estimate_parasitics -global_routing
-        lappend tried [list [worst_hold $inst] $feed $master [worst_slew [list $feed $net]]]
+        lappend tried [list [feed_score $inst] $feed $master [worst_slew [list $feed $net]]]
         global_route -start_incremental
         [$buffer findITerm A] disconnect
         global_route -end_incremental
@@ -291,7 +305,7 @@ if {$macro_plan eq "partitions"} {
         lappend allowed $candidate
       }
     }
-    lassign [lindex [lsort -real -decreasing -index 0 $allowed] 0] hold feed master slew
+    lassign [lindex [lsort -real -decreasing -index 0 $allowed] 0] score feed master slew
     if {$feed eq ""} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
@@ -301,7 +315,8 @@ if {$macro_plan eq "partitions"} {
       [$buffer findITerm A] connect $feed
     }
     estimate_parasitics -placement
-    puts [format "%s: worst hold at its pins %.1f ps, clock slew %.1f ps, %s" [$inst getName] $hold $slew \
+    puts [format "%s: score %.1f ps (%s), clock slew %.1f ps, %s" [$inst getName] $score \
+      [expr {[info exists partition_feed_aim] ? $partition_feed_aim : "hold"}] $slew \
       [expr {$feed eq "" ? "fed as built" : "fed behind its own buffer"}]]
     incr index
   }
@@ -337,7 +352,7 @@ if {$clock_target ne ""} {
 # repairs with the tree in place, at both corners
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 repair_test_controls
 detailed_placement
 check_placement

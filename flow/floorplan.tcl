@@ -8,6 +8,11 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
 
+# settings of the layout tool's own, kept in the database for every later stage
+if {[info commands layout_tool_settings] ne ""} {
+  layout_tool_settings
+}
+
 # cell area after the scan swap
 set db [ord::get_db]
 set block [ord::get_db_block]

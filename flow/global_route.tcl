@@ -20,7 +20,7 @@ foreach mode $repair_modes {
     set mode_read $mode
   }
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 if {$mode_read ne "func"} {
   set ::env(SDC_MODE) func
