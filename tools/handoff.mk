@@ -29,6 +29,10 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,a0,$(PNR_BUILD),constraints,$(level))))
 $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,b0,$(ECO_BUILD),eco/constraints,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,c0,$(C0_BUILD),constraints/c0,$(level))))
 
-handoff: $(foreach revision,a0 b0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
+# C0's layouts come from a make of their own, which runs first
+$(foreach level,$(PNR_LEVELS),$(C0_BUILD)/$(level)/final.gds $(C0_BUILD)/$(level)/12_final.odb): | layout-c0
+
+handoff: $(foreach revision,a0 b0 c0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
 .PHONY: handoff

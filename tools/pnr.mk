@@ -22,8 +22,11 @@ PNR_REVISION ?=
 PNR_SDC_DIR ?= constraints
 PNR_SDC_INPUTS ?= $(PNR_SDC_DIR)/$(1).sdc
 
+# a stepping's settings of the layout tool's own, which the floorplan applies and the database keeps
+PNR_HOOK = $(wildcard tools/pnr_$(PNR_REVISION).tcl)
+
 pnr_env = DESIGN=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=$(PNR_SDC_DIR)/$(1).sdc \
-	$(if $(PNR_REVISION),FLOW_REVISION=$(PNR_REVISION))
+	$(if $(PNR_REVISION),FLOW_REVISION=$(PNR_REVISION)) $(if $(PNR_HOOK),FLOW_HOOK=$(PNR_HOOK))
 pnr_run = $(call pnr_env,$(1)) $(PNR_STAGE_ENV_$(3)) $(PNR) -exit flow/$(2).tcl > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -30 $(PNR_BUILD)/$(1)/$(3).log; rm -f $(PNR_BUILD)/$(1)/$(3).odb; exit 1; }
 
@@ -35,7 +38,7 @@ PNR_SECTIONS = floorplan macros pins power scan placement repair clock_tree glob
 pnr_section = awk -v want="$(subst _, ,$(2))" -v on=$(3) 'BEGIN { count = split("$(PNR_SECTIONS)", names); \
 	for (i = 1; i <= count; i++) { gsub("_", " ", names[i]); label["\# " names[i]] = 1 } } \
 	($$0 in label) { on = ($$0 == "\# " want) } on' flow/$(1).tcl
-pnr_checksum = { cat flow/$(2).tcl flow/common.tcl $(if $(4),$(PNR_BUILD)/$(1)/$(4).sum) $(5); \
+pnr_checksum = { cat flow/$(2).tcl flow/common.tcl $(PNR_HOOK) $(if $(4),$(PNR_BUILD)/$(1)/$(4).sum) $(5); \
 	$(call pnr_section,$(1),$(3),$(if $(4),0,1)); \
 	$(if $(PNR_REVISION),$(call pnr_section,$(PNR_REVISION)/$(1),$(3),$(if $(4),0,1));) } | sha256sum
 pnr_stamp = $(call pnr_checksum,$(1),$(2),$(3),$(4),$(5)) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
