@@ -332,9 +332,12 @@ excerpt = mkdir -p $(EXCERPTS_BUILD) && { $(2) > $(EXCERPTS_BUILD)/$(1) || { rm 
 path-excerpts:
 	@$(call excerpt,paths.rst,SIGNOFF_BUILD=$(SIGNOFF_BUILD) $(PYTHON) scripts/worst_paths.py $(EXCERPT_CONFIGS))
 
+C0_BUILD ?= build/c0
+C0_SYNTH_DIR ?= build/synth_c0
+CELL_CLASSES_REVISIONS ?= A0,B0,C0
 cell-classes:
 	@$(call excerpt,cell_classes.rst,PNR_BUILD=$(PNR_BUILD) ECO_BUILD=$(ECO_BUILD) SYNTH_DIR=$(SYNTH_DIR) \
-	  $(PYTHON) scripts/cell_classes.py)
+	  C0_BUILD=$(C0_BUILD) C0_SYNTH_DIR=$(C0_SYNTH_DIR) $(PYTHON) scripts/cell_classes.py --revisions $(CELL_CLASSES_REVISIONS))
 
 # the slice's setup report cut off inside its last slack line
 path-excerpts-bad:

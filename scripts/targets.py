@@ -16,14 +16,23 @@ HOLD_LIMIT = 10.0
 IR_LIMIT = 3.0
 CELL_ESTIMATE = 111000
 
+# C0's own targets, against B0's figures
+C0_HOLD_LIMIT = 3.0
+C0_INVERTERS_PER_FLOP = 0.25
+C0_REPAIR_LIMIT = 24000
+C0_CELL_LIMIT = 150000
+C0_POWER_LIMIT_MW = 92.8
+C0_SETUP_LIMIT_PS = 20.0
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")
-parser.add_argument("--revision", choices=("A0", "B0"), default="A0")
+parser.add_argument("--revision", choices=("A0", "B0", "C0"), default="A0")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
 arguments = parser.parse_args()
 root = pathlib.Path(arguments.root)
 pnr_build = pathlib.Path(os.environ.get("LAYOUT_BUILD", root / "build/pnr"))
 signoff_build = pathlib.Path(os.environ.get("SIGNOFF_BUILD", root / "build/signoff"))
+checks_build = pathlib.Path(os.environ.get("CHECKS_BUILD", root / "build/checks"))
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
 
 failures = []
@@ -113,7 +122,7 @@ for level in LEVELS:
         fail(f"{level}: no cells counted in {path}")
         continue
 
-    report = signoff_build / (level + ("_b0" if arguments.revision == "B0" else "")) / "report.json"
+    report = signoff_build / (level + {"A0": "", "B0": "_b0", "C0": "_c0"}[arguments.revision]) / "report.json"
     ir_drop = None
     if report.exists():
         ir_drop = json.loads(report.read_text()).get("figures", {}).get("ir_drop_pct")
@@ -132,9 +141,9 @@ for level, figure in figures.items():
         print(f"ok   {text}")
     text = (f"{level}: hold buffers {figure['hold']:.2f}% of cell area ({figure['holds']} cells), "
             f"{arguments.revision}")
-    if arguments.revision == "B0" and figure["hold"] > HOLD_LIMIT:
+    if arguments.revision != "A0" and figure["hold"] > HOLD_LIMIT:
         fail(f"{text}, limit {HOLD_LIMIT:.0f}%")
-    elif arguments.revision == "B0":
+    elif arguments.revision != "A0":
         print(f"ok   {text}, limit {HOLD_LIMIT:.0f}%")
     else:
         print(f"ok   {text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0)")
@@ -161,5 +170,67 @@ if all(level in figures and figures[level]["ir"] is not None for level in LEVELS
 else:
     missing = [level for level in LEVELS if level not in figures or figures[level]["ir"] is None]
     fail(f"IR drop not measured: no sign-off ir_drop_pct for {', '.join(missing)}")
+
+# C0: cells by class at every level, the power of the whole design at the typical corner, and setup
+# at the slow corner at every level and across the hierarchy
+if arguments.revision == "C0":
+    sys.path.insert(0, str(pathlib.Path(__file__).parent))
+    import cell_kinds
+
+    sizes = cell_kinds.kit_sizes(platform, root)
+    for partition in PARTITIONS:
+        sizes.update(cell_kinds.read_sizes(pnr_build / partition / f"{partition}.lef"))
+    classes = {}
+    for level in LEVELS:
+        path, stage = netlist_of(level)
+        if path is None or stage == "placed":
+            fail(f"{level}: no routed netlist in {pnr_build / level}")
+            continue
+        cells, area, _ = cell_kinds.count(path, level, sizes)
+        classes[level] = (cells, area)
+        standard_area = sum(area[kind] for kind, _, _ in cell_kinds.CLASSES)
+        hold = 100.0 * area["hold"] / standard_area
+        text = f"{level}: hold buffers {hold:.2f}% of cell area ({cells['hold']} cells), C0 limit {C0_HOLD_LIMIT:.0f}%"
+        fail(text) if hold > C0_HOLD_LIMIT else print(f"ok   {text}")
+        ratio = cells["flop_inverter"] / cells["flop"]
+        text = (f"{level}: {cells['flop_inverter']} inverters on {cells['flop']} flip-flop outputs, {ratio:.2f} a "
+                f"flip-flop, C0 limit {C0_INVERTERS_PER_FLOP:.2f}")
+        fail(text) if ratio > C0_INVERTERS_PER_FLOP else print(f"ok   {text}")
+
+    if len(classes) == len(LEVELS):
+        repair = sum(cell_kinds.COPIES[level] * classes[level][0]["repair"] for level in LEVELS)
+        text = f"design: {repair} repair buffers, C0 limit {C0_REPAIR_LIMIT}"
+        fail(text) if repair > C0_REPAIR_LIMIT else print(f"ok   {text}")
+        placed = sum(cell_kinds.COPIES[level] * cell_kinds.standard(classes[level][0]) for level in LEVELS)
+        parts = " + ".join(f"{cell_kinds.COPIES[level]} x {cell_kinds.standard(classes[level][0])}" for level in LEVELS)
+        text = f"design: {placed} placed cells ({parts}), C0 limit {C0_CELL_LIMIT}"
+        fail(text) if placed > C0_CELL_LIMIT else print(f"ok   {text}")
+
+    report = signoff_build / "rmi_top_c0" / "report.json"
+    power = json.loads(report.read_text()).get("figures", {}).get("power_mw") if report.exists() else None
+    if power is None:
+        fail(f"power not measured: no power_mw in {report}")
+    else:
+        text = f"design: {power:.2f} mW at the typical corner, C0 limit {C0_POWER_LIMIT_MW} mW"
+        fail(text) if power > C0_POWER_LIMIT_MW else print(f"ok   {text}")
+
+    for level in LEVELS:
+        report = signoff_build / f"{level}_c0" / "report.json"
+        found = json.loads(report.read_text()).get("figures", {}) if report.exists() else {}
+        slacks = [found.get(f"setup_slack_{mode}_SS_ns") for mode in ("func", "shift")]
+        if None in slacks:
+            fail(f"{level}: no setup slack at SS in {report}")
+            continue
+        slack = 1000.0 * min(slacks)
+        text = f"{level}: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps"
+        fail(text) if slack < C0_SETUP_LIMIT_PS else print(f"ok   {text}")
+    flat = checks_build / "flat" / "timing_SS_func.log"
+    found = re.search(r"^(?:ok  |FAIL) setup worst slack (-?[\d.]+) ps", flat.read_text(), re.M) if flat.exists() else None
+    if found is None:
+        fail(f"flat setup slack at SS not measured: no setup line in {flat}")
+    else:
+        slack = float(found.group(1))
+        text = f"flat hierarchy: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps"
+        fail(text) if slack < C0_SETUP_LIMIT_PS else print(f"ok   {text}")
 
 finish()

@@ -1,0 +1,2 @@
+# C0 is laid out at B0's hold uncertainty and transition limit from the start
+source eco/constraints/rmi_frontend.sdc
