@@ -42,6 +42,41 @@ xprop: sim-files
 	$(SIM_RUN) --seed $(SIM_SEED) --no-assert +test=xprop +period_ns=1.0 > $(SIM_BUILD)/xprop.log 2>&1
 	$(call SIM_VERDICT,$(SIM_BUILD)/xprop.log)
 
+# The same runs on the routed netlists of the three levels, with the kit's cell models and the
+# specify blocks off. The models' flop outputs land at the end of the clock's time step, because
+# the bench fails any output that moves between clock edges, as one behind a fixed delay would.
+# The random start runs take the fast two-state forms, which gave the same log as the plain ones
+# on reset_both in a seventh of the time.
+SIM_NETLIST_DIR ?= build/pnr
+SIM_NETLIST_LEVELS = rmi_slice rmi_frontend rmi_top
+SIM_CELLS ?= $(SIM_BUILD)/cells.v
+SIM_NETLIST_FILES = $(SIM_CELLS) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v \
+	$(foreach level,$(SIM_NETLIST_LEVELS),$(or $(SIM_NETLIST_$(level)),$(SIM_NETLIST_DIR)/$(level)/final.v)) \
+	tb/rmi_ref_pkg.sv tb/rmi_tb.sv
+SIM_NETLIST_RUN = $(SIM) sim -f $(SIM_BUILD)/netlist_files.f -Itb --top rmi_tb --threads $(SIM_THREADS) \
+	-nospecify --timescale 1ns/1ps
+
+.PHONY: sim-netlist-files xprop-netlist sim-reset-netlist
+
+$(SIM_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --deferred $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+sim-netlist-files: $(SIM_CELLS)
+	mkdir -p $(SIM_BUILD)
+	@for file in $(SIM_NETLIST_FILES); do [ -f $$file ] || { echo "sim-netlist-files: $$file is missing"; exit 1; }; done
+	printf '%s\n' $(SIM_NETLIST_FILES) > $(SIM_BUILD)/netlist_files.f
+
+xprop-netlist: sim-netlist-files
+	$(SIM_NETLIST_RUN) --seed $(SIM_SEED) --no-assert +test=xprop +period_ns=1.0 > $(SIM_BUILD)/netlist_xprop.log 2>&1
+	$(call SIM_VERDICT,$(SIM_BUILD)/netlist_xprop.log)
+
+sim-reset-netlist: sim-netlist-files
+	for test in reset_core reset_apb reset_both; do \
+	  $(SIM_NETLIST_RUN) --seed $(SIM_SEED) --no-assert --two-state=random:$(SIM_SEED) --two-state-module rmi_top \
+	    --two-state-fast +test=$$test +period_ns=1.0 > $(SIM_BUILD)/netlist_random_$$test.log 2>&1 || exit 1; \
+	  $(call SIM_VERDICT,$(SIM_BUILD)/netlist_random_$$test.log); \
+	done
+
 # scan shift of a stitched netlist, from unknown flop states with the
 # specify blocks off. SCAN_DIR holds the file list and the chain tables.
 .PHONY: scan-shift-sim
