@@ -95,15 +95,6 @@ proc read_finished_parasitics {spef} {
   }
 }
 
-# wire estimates of the platform; a level may price signal wires on the layers that its long nets
-# take, where the router's choice of layers by resistance puts them
-proc wire_estimates {} {
-  source $::platform/setRC.tcl
-  if {[info exists ::signal_estimate_layers]} {
-    set_wire_rc -signal -layers $::signal_estimate_layers
-  }
-}
-
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
@@ -127,7 +118,7 @@ proc read_timing {} {
   set ::timing_mode $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  wire_estimates
+  source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_max_transition -clock_path $::clock_slew [all_clocks]
   foreach {ports margin} $::port_hold_margin {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/5_scan.odb
 read_sdc $::env(SDC)
-wire_estimates
+source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # a level may keep the placer's own buffers and sizes out of the netlist, so that the repair stage

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 read_db $build/7_stitch.odb
 read_sdc $::env(SDC)
-wire_estimates
+source $platform/setRC.tcl
 set_dont_use $dont_use
 file mkdir $build/reports
 

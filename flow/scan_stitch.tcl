@@ -78,4 +78,31 @@ foreach {clock count} $scan_chains {
   }
 }
 
+# a level may hold its scan outputs low outside test mode, as the RTL ties them, so that no chain's
+# last flop shows at the pins in functional mode, where nothing resets it
+if {[info exists scan_out_gate]} {
+  set master [[ord::get_db] findMaster $scan_out_gate]
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set gated 0
+  foreach output [$block getBTerms] {
+    if {![string match {scan_out\[*\]} [$output getName]]} {
+      continue
+    }
+    set chain_end [$output getNet]
+    set gate [odb::dbInst_create $block $master [$output getName]_gate]
+    set net [odb::dbNet_create $block [$output getName]_gated]
+    $output disconnect
+    $output connect $net
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $net
+    set box [$output getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+    incr gated
+  }
+  detailed_placement
+  puts "scan outputs gated by test_mode: $gated"
+}
+
 save_stage 7_stitch

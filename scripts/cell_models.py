@@ -1,3 +1,4 @@
+import argparse
 import pathlib
 import re
 import sys
@@ -11,8 +12,24 @@ FLAVORS = ("R", "L", "SL")
 # therefore get 100 ps.
 FLOP_DELAY = "#0.1"
 
-source = pathlib.Path(sys.argv[1])
-output = pathlib.Path(sys.argv[2])
+# With --deferred a flop's output follows its state through a nonblocking copy instead, which
+# lands after every clock pin has seen the edge, as registers do in the RTL. The bench needs this,
+# because it fails any output that changes between clock edges. The copy takes the state's start
+# value too, unknown or random (seen on 256 flops from a random start).
+def deferred_output(match):
+    indent, pin, state = match.groups()
+    return (f"{indent}reg deferred_{pin};\n"
+            f"{indent}always @({state}) deferred_{pin} <= {state};\n"
+            f"{indent}buf ({pin}, deferred_{pin});")
+
+
+arguments = argparse.ArgumentParser()
+arguments.add_argument("--deferred", action="store_true")
+arguments.add_argument("source", type=pathlib.Path)
+arguments.add_argument("output", type=pathlib.Path)
+options = arguments.parse_args()
+source = options.source
+output = options.output
 files = sorted(source.glob("asap7sc7p5t_*_RVT_*.v")) + [source / "empty.v"]
 if len(files) < 6:
     sys.exit(f"cell_models: expected five model files and empty.v in {source}")
@@ -39,7 +56,10 @@ for flavor in FLAVORS:
         if not name.endswith("_ASAP7_75t_R"):
             sys.exit(f"cell_models: unexpected cell {name}")
         if re.match(r"(DFF|SDF)", name):
-            module, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf {FLOP_DELAY} (\2,", module, flags=re.M)
+            if options.deferred:
+                module, count = re.subn(r"^(\s*)buf \((QN?), (\w+)\);", deferred_output, module, flags=re.M)
+            else:
+                module, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf {FLOP_DELAY} (\2,", module, flags=re.M)
             if count != 1:
                 sys.exit(f"cell_models: no single output buffer in {name}")
             flops += flavor == "R"
@@ -48,5 +68,6 @@ lines.append("`endcelldefine")
 
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text("\n".join(lines) + "\n")
+outputs = "with deferred outputs" if options.deferred else f"delayed by {FLOP_DELAY} ns"
 print(f"cell_models: {len(modules)} cells in {len(FLAVORS)} flavors, {len(primitives)} UDPs, "
-      f"{flops} flip-flops delayed by {FLOP_DELAY} ns")
+      f"{flops} flip-flops {outputs}")

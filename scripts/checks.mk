@@ -198,20 +198,24 @@ check-targets-bad:
 	@grep -q '^FAIL rmi_slice: hold buffers' $(CHECKS_BUILD)/targets_bad/targets_hold.log
 	@echo "check-targets-bad: the hold-buffer area was found"
 
-# four-state runs of the bench on the RTL: the short X-propagation run and the three reset runs
-# from a random start state (tools/sim.mk). B0 changes no RTL, so they run in A0's checks only.
+# four-state runs of the bench: the short X-propagation run and the three reset runs from a random
+# start state (tools/sim.mk), on the RTL in A0 and on the routed netlists in C0. B0 changes no RTL
+# and C0 only the netlists, so the RTL runs are made in A0's checks alone.
 
 # each run's log in tools/sim.mk's SIM_BUILD
 FOUR_STATE_LOGS_xprop = xprop
 FOUR_STATE_LOGS_sim-reset = random_reset_core random_reset_apb random_reset_both
+FOUR_STATE_LOGS_xprop-netlist = netlist_xprop
+FOUR_STATE_LOGS_sim-reset-netlist = $(FOUR_STATE_LOGS_sim-reset:%=netlist_%)
 
-# four_state_run(folder, RTL folder, sim.mk target): the target timed, each of its runs judged on its
-# last BENCH line; a run that did not run or left no verdict is a miss, as is a failing exit
+# four_state_run(folder, sim.mk variables, sim.mk target): the target timed, each of its runs judged
+# on its last BENCH line; a run that did not run or left no verdict is a miss, as is a failing exit
 four_state_run = start=$$(date +%s%N); \
-	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk $(3) SIM_BUILD=$(1) SIM_RTL_DIR=$(2) \
+	$(MAKE) --no-print-directory -f tools/tools.mk -f tools/sim.mk $(3) SIM_BUILD=$(1) $(2) \
 	  > $(1)/$(3).make.log 2>&1; status=$$?; \
 	ms=$$((($$(date +%s%N) - start) / 1000000)); \
 	echo "$(3): exit $$status in $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
+	grep -h ' is missing$$' $(1)/$(3).make.log | sed 's/^/  /'; \
 	before=$$misses; \
 	for log in $(FOUR_STATE_LOGS_$(3)); do \
 	  verdict=$$(grep '^BENCH ' $(1)/$$log.log 2>/dev/null | tail -n 1); \
@@ -220,7 +224,7 @@ four_state_run = start=$$(date +%s%N); \
 	done; \
 	[ $$status -eq 0 ] || [ $$misses -gt $$before ] || { misses=$$((misses + 1)); echo "FAIL $(3) exited $$status"; }
 
-# four_state(folder, RTL folder, sim.mk targets)
+# four_state(folder, sim.mk variables, sim.mk targets)
 four_state = mkdir -p $(1) && rm -f $(foreach run,$(3),$(FOUR_STATE_LOGS_$(run):%=$(1)/%.log)); misses=0; \
 	$(foreach run,$(3),$(call four_state_run,$(1),$(2),$(run));) \
 	if [ $$misses -eq 0 ]; then echo 'four_state: pass'; else echo "four_state: $$misses miss(es)"; false; fi
@@ -228,21 +232,35 @@ four_state = mkdir -p $(1) && rm -f $(foreach run,$(3),$(FOUR_STATE_LOGS_$(run):
 check-four-state:
 ifeq ($(REVISION),A0)
 	@echo "== four-state runs on $(SIM_RTL_DIR)/ with $(SIM_THREADS) threads"
-	@$(call four_state,$(CHECKS_BUILD)/four_state,$(SIM_RTL_DIR),xprop sim-reset)
+	@$(call four_state,$(CHECKS_BUILD)/four_state,SIM_RTL_DIR=$(SIM_RTL_DIR),xprop sim-reset)
+else ifeq ($(REVISION),C0)
+	@echo "== four-state runs on the routed netlists in $(LAYOUT_BUILD)/ with $(SIM_THREADS) threads. C0 changes no RTL, so the runs on the RTL are those of A0's make checks"
+	@$(call four_state,$(CHECKS_BUILD)/four_state_netlist,SIM_NETLIST_DIR=$(LAYOUT_BUILD),xprop-netlist sim-reset-netlist)
 else
 	@echo "check-four-state: not run in $(REVISION): B0 changes no RTL, so the four-state runs on the RTL count for both revisions and run once, in A0's make checks"
 endif
 
-# the short run on a copy of the RTL whose apb_pslverr register has lost its reset
+# the short run on a copy of the RTL whose apb_pslverr register has lost its reset, and on the
+# routed netlists with the top's netlist changed alike
+FOUR_STATE_BAD = $(CHECKS_BUILD)/four_state_bad
+FOUR_STATE_BAD_NETLISTS = SIM_NETLIST_DIR=$(LAYOUT_BUILD) SIM_NETLIST_rmi_top=$(FOUR_STATE_BAD)/netlist/rmi_top.v
 check-four-state-bad:
-	@rm -rf $(CHECKS_BUILD)/four_state_bad; mkdir -p $(CHECKS_BUILD)/four_state_bad
-	$(PYTHON) tests/cases/xprop_fault.py $(SIM_RTL_DIR) $(CHECKS_BUILD)/four_state_bad/rtl
-	@if $(call four_state,$(CHECKS_BUILD)/four_state_bad,$(CHECKS_BUILD)/four_state_bad/rtl,xprop); then \
+	@rm -rf $(FOUR_STATE_BAD); mkdir -p $(FOUR_STATE_BAD)/netlist
+	$(PYTHON) tests/cases/xprop_fault.py $(SIM_RTL_DIR) $(FOUR_STATE_BAD)/rtl
+	@if $(call four_state,$(FOUR_STATE_BAD),SIM_RTL_DIR=$(FOUR_STATE_BAD)/rtl,xprop); then \
 	  echo "check-four-state-bad: the unknown apb_pslverr was not found"; exit 1; \
 	fi
-	@grep -q '^ERROR.*unknown control output:.*apb_pslverr x' $(CHECKS_BUILD)/four_state_bad/xprop.log || \
+	@grep -q '^ERROR.*unknown control output:.*apb_pslverr x' $(FOUR_STATE_BAD)/xprop.log || \
 	  { echo "check-four-state-bad: the run failed without the finding"; exit 1; }
 	@echo "check-four-state-bad: the unknown apb_pslverr was found"
+	$(PYTHON) tests/cases/reset_cut.py $(LAYOUT_BUILD)/rmi_top/final.v $(FOUR_STATE_BAD)/netlist/rmi_top.v \
+	  --register u_apb_regs.pslverr --reset u_reset_ctrl.apb_rst_n
+	@if $(call four_state,$(FOUR_STATE_BAD)/netlist,$(FOUR_STATE_BAD_NETLISTS),xprop-netlist); then \
+	  echo "check-four-state-bad: the unknown apb_pslverr was not found in the netlists"; exit 1; \
+	fi
+	@grep -q '^ERROR.*unknown control output:.*apb_pslverr x' $(FOUR_STATE_BAD)/netlist/netlist_xprop.log || \
+	  { echo "check-four-state-bad: the netlist run failed without the finding"; exit 1; }
+	@echo "check-four-state-bad: the unknown apb_pslverr was found in the netlists"
 
 # B0 freeze: B0 keeps A0's macros and power grid
 
@@ -318,6 +336,54 @@ check-release-layouts-bad:
 	@echo "check-release-layouts-bad: the changed layout was found"
 
 .PHONY: check-release-layouts check-release-layouts-bad
+
+# partition port budgets for C0, from the flat top at FF (minimums) and SS (maximums)
+
+BUDGETS_BUILD ?= $(CHECKS_BUILD)/budgets
+BUDGETS_DIR ?= constraints/c0
+BUDGETS_PORTS_DIR ?= signoff
+BUDGETS_REVISION ?= B0
+BUDGETS_TOP_SDC ?= eco/constraints/rmi_top.sdc
+
+# B0's layouts, unless LAYOUT_BUILD is given
+budget_layout = $(if $(filter file,$(origin LAYOUT_BUILD)),$(ECO_BUILD),$(LAYOUT_BUILD))
+BUDGETS_TABLES = $(BUDGETS_BUILD)/$(notdir $(budget_layout))
+BUDGETS_INPUTS = $(foreach level,$(CHECK_LEVELS),$(budget_layout)/$(level)/final.v $(budget_layout)/$(level)/final.def) \
+	$(BUDGETS_TOP_SDC) scripts/partition_budgets.tcl scripts/flat.tcl
+
+# budget_step(step, tables, budgets folder, log, verdict)
+budget_step = $(call check_run,STEP=$(1) BUDGETS_TABLES=$(2) BUDGETS_DIR=$(3) \
+	$(STA) -no_init -exit scripts/partition_budgets.tcl,$(4),$(5))
+
+$(BUDGETS_TABLES)/FF.tsv $(BUDGETS_TABLES)/SS.tsv: $(BUDGETS_TABLES)/%.tsv: $(BUDGETS_INPUTS)
+	@mkdir -p $(dir $@)
+	@$(call check_run,STEP=measure CORNER=$* LAYOUT_BUILD=$(budget_layout) REVISION=$(BUDGETS_REVISION) \
+	  FLAT_SDC=$(BUDGETS_TOP_SDC) BUDGETS_TABLES=$(BUDGETS_TABLES) $(STA) -no_init -exit scripts/partition_budgets.tcl,$(BUDGETS_TABLES)/measure_$*.log,budget_measure) \
+	  || { rm -f $@; exit 1; }
+
+budgets: $(BUDGETS_TABLES)/FF.tsv $(BUDGETS_TABLES)/SS.tsv
+	@$(call budget_step,write,$(BUDGETS_TABLES),$(BUDGETS_DIR),$(BUDGETS_TABLES)/write.log,budget_write)
+	@for partition in $(CHECK_PARTITIONS); do \
+	  $(PYTHON) scripts/budget_ports.py $(BUDGETS_DIR)/$${partition}_budgets.sdc $(BUDGETS_PORTS_DIR)/$${partition}_c0.ports.toml || exit 1; \
+	done
+
+# the committed budgets against what the top now gives
+check-budgets: $(BUDGETS_TABLES)/FF.tsv $(BUDGETS_TABLES)/SS.tsv
+	@echo "== port budgets in $(BUDGETS_DIR) on $(budget_layout)"
+	@$(call budget_step,check,$(BUDGETS_TABLES),$(BUDGETS_DIR),$(BUDGETS_TABLES)/check.log,budgets)
+
+# a copy of the committed budgets with the slice's first lane_data minimum raised by 100 ps
+check-budgets-bad: $(BUDGETS_TABLES)/FF.tsv $(BUDGETS_TABLES)/SS.tsv
+	@rm -rf $(BUDGETS_BUILD)/bad; mkdir -p $(BUDGETS_BUILD)/bad
+	$(PYTHON) tests/cases/raise_budget.py $(BUDGETS_DIR) $(BUDGETS_BUILD)/bad rmi_slice lane_data 100
+	@if $(call budget_step,check,$(BUDGETS_TABLES),$(BUDGETS_BUILD)/bad,$(BUDGETS_BUILD)/bad/check.log,budgets); then \
+	  echo "check-budgets-bad: the raised minimum was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL rmi_slice input lane_data -min: 1 of ' $(BUDGETS_BUILD)/bad/check.log || \
+	  { echo "check-budgets-bad: the check failed without the finding"; exit 1; }
+	@echo "check-budgets-bad: the raised minimum was found"
+
+.PHONY: budgets check-budgets check-budgets-bad
 
 # report excerpts for run records, not checks
 

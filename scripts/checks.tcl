@@ -43,13 +43,13 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [need FLOW_HOME]/platforms/asap7
 set pnr_build [optional LAYOUT_BUILD $root/build/pnr]
 
-# A0, or B0 with its own constraints and sign-off runs
+# A0, or B0 or C0 with their own constraints and sign-off runs
 set revision [optional REVISION A0]
-if {$revision ni {A0 B0}} {
+if {$revision ni {A0 B0 C0}} {
   stop "unknown revision $revision"
 }
-set constraints_dir [expr {$revision eq "B0" ? "$root/eco/constraints" : "$root/constraints"}]
-set signoff_suffix [expr {$revision eq "B0" ? "_b0" : ""}]
+set constraints_dir [dict get [dict create A0 $root/constraints B0 $root/eco/constraints C0 $root/constraints/c0] $revision]
+set signoff_suffix [dict get {A0 "" B0 _b0 C0 _c0} $revision]
 set sram rmi_sram_1r1w_128x64
 set partitions {rmi_frontend rmi_slice}
 

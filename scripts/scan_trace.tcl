@@ -28,6 +28,24 @@ if {[catch {read_verilog $netlist; link_design $design} message]} {
 set block [ord::get_db_block]
 puts "scan_trace: $design from $netlist, [llength [$block getInsts]] instances"
 
+# an AND gate whose other input is test_mode passes the chain in test mode, where the scan outputs
+# of some steppings are gated
+proc test_mode_gate {inst iterm} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set port [$::block findBTerm test_mode]
+  if {$port eq "NULL"} {
+    return 0
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && $input ne $iterm && [$input getNet] eq [$port getNet]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # next scan input on a net, through the buffers and inverters that repair adds
 proc successors {net} {
   set found {}
@@ -56,7 +74,7 @@ proc successors {net} {
         lappend found [list flop $inst $inversions]
       } elseif {[dict exists $::blocks $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend found [list block $inst $index $inversions]
-      } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^(INV|CKINV)} $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master] || [regexp {^(INV|CKINV)} $master] || [test_mode_gate $inst $iterm]} {
         set invert [regexp {^(INV|CKINV)} $master]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -1,4 +1,4 @@
-include = "signoff/rmi_frontend.limits.toml"
+include = ["signoff/rmi_frontend.limits.toml", "signoff/rmi_frontend_c0.ports.toml"]
 design = "designs/rmi_frontend.json"
 
 [files]

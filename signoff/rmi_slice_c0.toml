@@ -1,4 +1,4 @@
-include = "signoff/rmi_slice.limits.toml"
+include = ["signoff/rmi_slice.limits.toml", "signoff/rmi_slice_c0.ports.toml"]
 design = "designs/rmi_slice.json"
 
 [files]
