@@ -32,7 +32,9 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,b0,$(ECO_BUILD),eco/co
 $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,c0,$(C0_BUILD),constraints/c0,$(level))))
 
 # C0's layouts come from a make of their own, which runs first
+ifneq ($(PNR_BUILD),$(C0_BUILD))
 $(foreach level,$(PNR_LEVELS),$(C0_BUILD)/$(level)/final.gds $(C0_BUILD)/$(level)/12_final.odb): | layout-c0
+endif
 
 handoff: $(foreach revision,a0 b0 c0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
 .PHONY: handoff

@@ -1,5 +1,6 @@
 # synthesis and equivalence of each level, with SYNTH and EQUIV from tools.mk
 SYNTH_LEVELS := rmi_slice rmi_frontend rmi_top
+SYNTH_REVISION := A0
 SYNTH_DIR := build/synth
 SYNTH_RTL ?= $(wildcard rtl/*.sv)
 SYNTH_SOURCES = $(filter %_pkg.sv,$(SYNTH_RTL)) $(filter-out %_pkg.sv,$(SYNTH_RTL))
@@ -23,11 +24,51 @@ synth: $(SYNTH_LEVELS:%=synth-%)
 
 $(SYNTH_LEVELS:%=synth-%): synth-%: $(SYNTH_DIR)/%/netlist.v
 
-$(SYNTH_DIR)/%/netlist.v: tools/synth.tcl tools/rmi_clock_gate.v constraints/%.sdc $(SYNTH_RTL) $(SRAM_LIB)
+# C0 builds twice. The first pass chooses the polarity of each register, tools/polarity.py turns those
+# whose flip-flop would then drive fewer inverters, and the second pass follows that choice
+synth_run = SYNTH_REVISION=$(SYNTH_REVISION) SYNTH_LIKE=$(3) $(SYNTH) tools/synth.tcl $(1) $(2) $(SYNTH_SOURCES) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; rm -f $(2)/netlist.v; exit 1; }
+
+ifeq ($(SYNTH_REVISION),A0)
+else ifeq ($(SYNTH_REVISION),C0)
+ifeq ($(SYNTH_DIR),build/synth)
+$(error C0 is built beside A0: give SYNTH_DIR, as in make synth SYNTH_DIR=build/synth_c0 SYNTH_REVISION=C0)
+endif
+else
+$(error no synthesis for SYNTH_REVISION=$(SYNTH_REVISION))
+endif
+
+$(SYNTH_DIR)/%/netlist.v: tools/synth.tcl tools/rmi_clock_gate.v constraints/%.sdc $(SYNTH_RTL) $(SRAM_LIB) \
+	$(if $(filter C0,$(SYNTH_REVISION)),tools/polarity.py)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $* $(@D) $(SYNTH_SOURCES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
+ifeq ($(SYNTH_REVISION),C0)
+	mkdir -p $(@D)/first
+	$(call synth_run,$*,$(@D)/first)
+	python3 tools/polarity.py choose --top $* --netlist $(@D)/first/netlist.v --choices $(@D)/first/choices.txt \
+	  --out $(@D)/polarity.txt > $(@D)/polarity.log || { cat $(@D)/polarity.log; exit 1; }
+	$(call synth_run,$*,$(@D),$(abspath $(@D)/polarity.txt))
+	python3 tools/polarity.py count --top $* $@ >> $(@D)/polarity.log || { rm -f $@; exit 1; }
+	@cat $(@D)/polarity.log
+else
+	$(call synth_run,$*,$(@D))
+endif
 	@cat $(@D)/summary.txt
+
+# polarity.py must read the slice's first C0 pass, and refuse the same file with one line cut short
+POLARITY_DIR ?= build/synth_c0
+POLARITY_BAD = $(POLARITY_DIR)/rmi_slice/polarity-bad
+
+.PHONY: synth-polarity-bad
+synth-polarity-bad:
+	rm -rf $(POLARITY_BAD)
+	mkdir -p $(POLARITY_BAD)
+	python3 tools/polarity.py choose --top rmi_slice --netlist $(POLARITY_DIR)/rmi_slice/first/netlist.v \
+	  --choices $(POLARITY_DIR)/rmi_slice/first/choices.txt --out $(POLARITY_BAD)/good.txt
+	python3 tests/cases/cut_choices.py < $(POLARITY_DIR)/rmi_slice/first/choices.txt > $(POLARITY_BAD)/choices.txt
+	! python3 tools/polarity.py choose --top rmi_slice --netlist $(POLARITY_DIR)/rmi_slice/first/netlist.v \
+	  --choices $(POLARITY_BAD)/choices.txt --out $(POLARITY_BAD)/bad.txt 2> $(POLARITY_BAD)/error.txt
+	grep 'cannot read' $(POLARITY_BAD)/error.txt
 
 # EQUIV_NETLIST names another netlist of the level, such as the flow's last one after scan insertion.
 # scan_out is taken off both sides, since the stitched chains drive it and the RTL ties it low. Where the

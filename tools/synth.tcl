@@ -18,10 +18,40 @@ read_liberty $root/macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64_tt.lib
 # and scan flops come in only at scan insertion, which swaps each DFFHQN for its SDFH twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*}
 
-# registers stay as written, so that the sign-off RTL check can pair them
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity -keep_macros
+# A0 keeps the registers as written, so that the sign-off RTL check can pair them
+set revision A0
+if {[info exists ::env(SYNTH_REVISION)] && $::env(SYNTH_REVISION) ne ""} {
+  set revision $::env(SYNTH_REVISION)
+}
+set options {}
+if {$revision eq "A0"} {
+  set_register_policy keep
+  set_keep_registers
+  set_design_rules -same_polarity -keep_macros
+} elseif {$revision eq "C0"} {
+  # C0 lets a register store its complement, so that fewer flip-flops need an inverter behind QN. The
+  # second pass follows the polarities of SYNTH_LIKE
+  set_register_policy free
+  set_design_rules -keep_macros
+
+  # named resets let synthesis see that the reset synchronizers clear the registers behind them. It
+  # otherwise keeps those registers as written for their power-up values, and none can be turned
+  set resets {rst_n}
+  if {$top eq "rmi_top"} {
+    lappend resets presetn
+  }
+  set_reset_inputs $resets
+
+  # a NOR2 or NAND2 as reset gate takes the inversion that a register's hold loop needs, which
+  # would else be an inverter behind QN
+  set_reset_gates NOR2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+
+  if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    lappend options -like $::env(SYNTH_LIKE)
+  }
+} else {
+  error "no synthesis settings for revision $revision"
+}
 
 # the behavioural latch gate is replaced by one integrated gate cell of the kit, which layout
 # treats as a clock gate; equivalence proves the two alike
@@ -35,19 +65,38 @@ if {$top eq "rmi_top"} {
 }
 read_rtl -top $top {*}$boxes {*}$sources
 
-# constraints of mode func
+# the top's reset registers are copies on purpose, one beside each partition's pins, and C0 would
+# join them. Each is named on its own, since a list of all of them would not hold them apart
+if {$revision eq "C0" && $top eq "rmi_top"} {
+  foreach register {frontend_rst_n core_rst_n slice_rst_n[0] slice_rst_n[1] slice_rst_n[2] slice_rst_n[3]} {
+    set_dont_touch [get_cells "u_reset_ctrl.$register*"]
+  }
+}
+
+# C0 gates the clocks of the top's holding registers in the clock-domain crossings and the APB read
+# data, which load seldom and else hold through a multiplexer whose loop needs an inverter behind QN
+if {$revision eq "C0" && $top eq "rmi_top"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L u_status_cdc.* u_config_cdc.* u_apb_regs.prdata*
+}
+
+# constraints of mode func. C0 reads A0's too: gatesyn's reader does not carry a variable from one
+# sourced file to the next, which the C0 files need
 set ::env(SDC_MODE) func
-read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
+set constraints $root/constraints/$top.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 # port budgets count from the registers' mean clock arrival, so the estimate of the clock tree must not
 # shift them: a zero latency puts the ports and the registers on the same edge
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort medium -stages $out/stages {*}$options
 
 write_netlist $out/netlist.v
+if {$revision eq "C0"} {
+  report_choices > $out/choices.txt
+}
 write_register_record $out/registers.tsv
-file copy -force $root/constraints/$top.sdc $out/$top.sdc
+file copy -force $constraints $out/$top.sdc
 
 # reports
 report_results > $out/results.txt
