@@ -30,14 +30,39 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
-# clock gates open in test mode
+# clock gates open in test mode; the tie cells that held the test enables of gates that synthesis
+# added go with their last load
+set freed {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set enable [$inst findITerm SE]
     if {[$enable getNet] ne $test_mode} {
+      lappend freed [$enable getNet]
       $enable disconnect
       $enable connect $test_mode
     }
+  }
+}
+foreach net [lsort -unique $freed] {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $net
   }
 }
 
