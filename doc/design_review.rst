@@ -7,7 +7,9 @@ cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. Rows DR-1 to DR-12 come from that review. A
 second review of the plan, made the same way, gave rows R2-1 to R2-4. Every
 case held for the plan as written, and the plan was changed as stated. No
-requirement was eased. Tests are named by the testbench's ``+test`` plusarg.
+requirement was eased. Rows C0-1 to C0-4 are the risks of the C0 stepping
+(see the specification, section "Stepping C0"), each with the check or run that
+covers it. Tests are named by the testbench's ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +187,42 @@ requirement was eased. Tests are named by the testbench's ``+test`` plusarg.
        periods) includes the detection time, and software polls COMMIT after
        every core reset.
      - ``+test=reset_core``, ``+test=reset_both``
+   * - C0-1
+     - A partition's minimum input budget is set above what the top gives at
+       FF. The partition then leaves out hold padding that the top does not
+       make up, and a path from a top register into the partition misses hold
+       at FF by up to the excess.
+     - serious
+     - Each budget is what B0's flat top gives at FF less 15 ps, never above
+       the figure measured. Flat timing of the whole C0 hierarchy at FF with
+       10 ps of uncertainty proves them.
+     - ``check-flat-timing`` in ``make checks-c0``;
+       ``check-flat-timing-budget-bad`` (lane_data[0] raised by 150 ps fails);
+       ``check-budgets``
+   * - C0-2
+     - A register that stores its complement is reset to the complement of
+       the RTL's value, or shifts an inverted value, and an output or control
+       comes out unknown or wrong after reset or after a scan load.
+     - serious
+     - Synthesis chooses the polarities and keeps the reset values, the
+       equivalence checker proves each synthesized level equal to the RTL, and
+       the scan trace counts the inversions of each chain.
+     - ``equiv-NAME`` with ``SYNTH_REVISION=C0``; sign-off's ``equiv`` and
+       ``rtl``; the four-state runs on the routed netlists (``+test=xprop``,
+       ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``);
+       ``check-scan-shift`` in ``make checks-c0``
+   * - C0-3
+     - In functional mode a scan output shows the last flop of its chain,
+       which no reset clears, where the RTL ties it to 0, so the four-state
+       run sees an unknown output after reset.
+     - minor
+     - C0's top holds each ``scan_out`` low unless ``test_mode`` is 1.
+     - ``+test=xprop`` on the routed netlists; ``check-scan-shift`` of the top
+   * - C0-4
+     - A change of a shared flow script, made for C0, changes A0's or B0's
+       released layout, which has taped out.
+     - serious
+     - Every C0 setting is off by default and set in ``flow/c0/``; A0 and B0
+       are rebuilt and their DEFs compared with release 1.0's digests.
+     - ``check-release-layouts`` in ``make checks`` and ``make checks-b0``;
+       ``check-release-layouts-bad``

@@ -151,7 +151,12 @@ proc hang_on_tree {inst pins master name start target} {
     [$buffer findITerm A] connect $feed
     estimate_parasitics -placement
     set arrival [clock_arrival $inst [lindex $pins 0]]
-    lappend tried [list [expr {abs($arrival - $target)}] $feed $arrival]
+    # a level may bar feeds whose wire to the buffer is too slow (memory_feed_slew, ps at the slow
+    # corner); the first stage stays a candidate
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    if {![info exists ::memory_feed_slew] || $slew <= $::memory_feed_slew || [llength $tried] == 0} {
+      lappend tried [list [expr {abs($arrival - $target)}] $feed $arrival]
+    }
     set driver ""
     foreach iterm [$feed getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::clock_buffers} {

@@ -7,13 +7,27 @@ set mode [need MODE]
 set layout [need_file [need LAYOUT]]
 set sdc [need_file $constraints_dir/$design.sdc]
 
-# bars: sign-off's clock-pin slew at the typical corner, the SDC's max transition elsewhere
-set channel [open $sdc]
-set sdc_text [read $channel]
-close $channel
-if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> sdc_limit]} {
-  stop "no max transition on the design in $sdc"
+# bars: sign-off's clock-pin slew at the typical corner, the SDC's max transition elsewhere, which
+# is the last one set on the design in the SDC and the files that it sources, read in order
+proc sdc_text {path} {
+  set channel [open [need_file $path]]
+  set text [read $channel]
+  close $channel
+  set expanded {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && ![string match /* $sourced]} {
+      append expanded [sdc_text $::root/$sourced] \n
+    } else {
+      append expanded $line \n
+    }
+  }
+  return $expanded
 }
+set limits [regexp -all -inline {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [sdc_text $sdc]]
+if {[llength $limits] == 0} {
+  stop "no max transition on the design in $sdc or the files that it sources"
+}
+set sdc_limit [lindex $limits end]
 set bars [dict create TT 60.0 SS $sdc_limit FF $sdc_limit]
 set targets [dict create TT {55 A0} SS {55 A0} FF {}]
 if {![dict exists $bars $corner]} {

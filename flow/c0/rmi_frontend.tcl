@@ -3,10 +3,11 @@ set place_keep_repairs 0
 
 # repair
 set flop_slew_aim 60
+# registers that store their complement drive output ports straight from QN, without the inverter
+# that stood there in A0, so the outputs get buffers of their own too
+set port_buffers {-inputs -outputs}
 
 # clock tree
-# the top aims each partition's feed at its registers' own insertion, so the tree is not padded
-set clock_target {}
 # the budgets from the top's timing give each pass-through port its real hold, so no port keeps
 # more in hand than the others
 set port_hold_margin {}
