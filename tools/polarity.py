@@ -233,9 +233,8 @@ def read_choices(path, top):
 class Polarities:
     # a turn of a register is worth the inverters that it takes off its own output and off those of
     # the registers that load it; logic that reads the output directly today costs little when turned
-    def __init__(self, netlist, registers, forced):
+    def __init__(self, netlist, registers):
         self.registers = registers
-        self.forced = forced
         self.readers = {}
         self.drivers = collections.defaultdict(set)
         self.data_parity = {}
@@ -272,7 +271,6 @@ class Polarities:
         # as a whole towards its other readers, then single registers wherever that still gains
         parent = {flop: flop for flop in self.registers}
         offset = dict.fromkeys(self.registers, 0)
-        required = dict(self.forced)
 
         def find(flop):
             path = []
@@ -289,15 +287,9 @@ class Polarities:
             for kind, target, parity in self.readers[flop]:
                 if kind == "flop" and target in parent:
                     first, second = find(flop), find(target)
-                    if first == second:
-                        continue
-                    link = parity ^ offset[flop] ^ offset[target]
-                    if first in required and second in required and required[first] != required[second] ^ link:
-                        continue
-                    parent[first] = second
-                    offset[first] = link
-                    if first in required:
-                        required[second] = required.pop(first) ^ link
+                    if first != second:
+                        parent[first] = second
+                        offset[first] = parity ^ offset[flop] ^ offset[target]
         groups = collections.defaultdict(list)
         for flop in self.registers:
             groups[find(flop)].append(flop)
@@ -312,14 +304,12 @@ class Polarities:
                             votes[choice] += LOGIC_TURN_COST if kind == "logic" and not parity else 1.0
                     if self.data_parity.get(flop, turn) != turn:
                         votes[choice] += DATA_INVERTER_COST
-            choice = required.get(root, 1 if votes[1] < votes[0] else 0)
+            choice = 1 if votes[1] < votes[0] else 0
             for flop in groups[root]:
                 turns[flop] = choice ^ offset[flop]
         for _ in range(20):
             changed = False
             for flop in self.registers:
-                if flop in self.forced:
-                    continue
                 before = self.cost(flop, turns)
                 turns[flop] ^= 1
                 if self.cost(flop, turns) < before - 1e-9:
@@ -339,15 +329,7 @@ def choose(arguments):
     if not registers:
         raise InputError(f"{arguments.choices}: no register of {arguments.netlist}")
     unlisted = sorted(set(by_register) - set(stored))
-    try:
-        patterns = [re.compile(pattern) for pattern in arguments.same]
-    except re.error as error:
-        raise InputError(f"--same: {error}")
-    kept = [name for name in sorted(stored) if name in by_register and any(pattern.match(name) for pattern in patterns)]
-    for pattern in patterns:
-        if not any(pattern.match(name) for name in kept):
-            raise InputError(f"no register of {arguments.top} matches --same {pattern.pattern}")
-    problem = Polarities(netlist, registers, {by_register[name]: int(stored[name] != STORED_SAME) for name in kept})
+    problem = Polarities(netlist, registers)
     turns = problem.solve()
     with open(arguments.out, "w") as handle:
         for line in lines:
@@ -359,8 +341,21 @@ def choose(arguments):
     flops, inverters = netlist.flop_inverters()
     print(f"{arguments.top}: first pass {flops} flops, {inverters} inverters on their outputs "
           f"({inverters / flops:.3f} a flop); {sum(turns.values())} of {len(registers)} registers turned, "
-          f"for an estimated {problem.total(turns):.0f}; {len(kept)} held at the RTL's value; "
-          f"{len(unlisted)} flops have no register line")
+          f"for an estimated {problem.total(turns):.0f}; {len(unlisted)} flops have no register line")
+
+
+def same(arguments):
+    # the registers of a choices file all asked to store the RTL's value, for the build that the
+    # equivalence check proves against the RTL before it proves the chosen netlist against that build
+    lines, stored = read_choices(arguments.choices, arguments.top)
+    with open(arguments.out, "w") as handle:
+        for line in lines:
+            fields = line.split()
+            if fields and fields[0] == "register":
+                line = f"register {STORED_SAME} {fields[2]} {fields[3]}\n"
+            handle.write(line)
+    print(f"{arguments.top}: {sum(polarity != STORED_SAME for polarity in stored.values())} of {len(stored)} "
+          f"registers asked back to the RTL's value")
 
 
 def count(arguments):
@@ -379,9 +374,12 @@ def main():
     chooser.add_argument("--netlist", required=True, help="netlist of the first pass")
     chooser.add_argument("--choices", required=True, help="choices file of the first pass")
     chooser.add_argument("--out", required=True, help="choices file for the second pass")
-    chooser.add_argument("--same", action="append", default=[], metavar="REGEX",
-                         help="registers that store the RTL's value, by a regular expression on the start of their names")
     chooser.set_defaults(run=choose)
+    plain = commands.add_parser("same", help="ask every register of a choices file to store the RTL's value")
+    plain.add_argument("--top", required=True)
+    plain.add_argument("--choices", required=True)
+    plain.add_argument("--out", required=True)
+    plain.set_defaults(run=same)
     counter = commands.add_parser("count", help="flip-flops and the inverters on their outputs")
     counter.add_argument("--top", required=True)
     counter.add_argument("netlists", nargs="+")

@@ -1,7 +1,7 @@
 # synthesis and equivalence of each level, with SYNTH and EQUIV from tools.mk
 SYNTH_LEVELS := rmi_slice rmi_frontend rmi_top
-SYNTH_REVISION := A0
 SYNTH_DIR := build/synth
+SYNTH_REVISION := $(if $(filter %_c0,$(SYNTH_DIR)),C0,A0)
 SYNTH_RTL ?= $(wildcard rtl/*.sv)
 SYNTH_SOURCES = $(filter %_pkg.sv,$(SYNTH_RTL)) $(filter-out %_pkg.sv,$(SYNTH_RTL))
 SRAM_LIB := macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64_tt.lib
@@ -25,7 +25,8 @@ synth: $(SYNTH_LEVELS:%=synth-%)
 $(SYNTH_LEVELS:%=synth-%): synth-%: $(SYNTH_DIR)/%/netlist.v
 
 # C0 builds twice. The first pass chooses the polarity of each register, tools/polarity.py turns those
-# whose flip-flop would then drive fewer inverters, and the second pass follows that choice
+# whose flip-flop would then drive fewer inverters, and the second pass follows that choice. A third
+# build in plain/ asks every register back to the RTL's value, for the equivalence check
 synth_run = SYNTH_REVISION=$(SYNTH_REVISION) SYNTH_LIKE=$(3) $(SYNTH) tools/synth.tcl $(1) $(2) $(SYNTH_SOURCES) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; rm -f $(2)/netlist.v; exit 1; }
 
@@ -49,6 +50,9 @@ ifeq ($(SYNTH_REVISION),C0)
 	  --out $(@D)/polarity.txt > $(@D)/polarity.log || { cat $(@D)/polarity.log; exit 1; }
 	$(call synth_run,$*,$(@D),$(abspath $(@D)/polarity.txt))
 	python3 tools/polarity.py count --top $* $@ >> $(@D)/polarity.log || { rm -f $@; exit 1; }
+	python3 tools/polarity.py same --top $* --choices $(@D)/polarity.txt --out $(@D)/plain.txt
+	mkdir -p $(@D)/plain
+	$(call synth_run,$*,$(@D)/plain,$(abspath $(@D)/plain.txt))
 	@cat $(@D)/polarity.log
 else
 	$(call synth_run,$*,$(@D))
@@ -75,18 +79,42 @@ synth-polarity-bad:
 # reference holds x (a read past the end of an array, say), an x may match any value, and the rule lists them.
 equiv: $(SYNTH_LEVELS:%=equiv-%)
 
-$(SYNTH_LEVELS:%=equiv-%): equiv-%: $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),$(SYNTH_DIR)/%/netlist.v) tools/eqcheck/job.yaml.in tools/eqcheck/drop_ports.py $(SYNTH_RTL)
+# the proof of a netlist against the RTL: $(1) level, $(2) synthesis folder with its stages, $(3) netlist
+define equiv_rtl
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv
+	$(SYNTH) ref --top $(1) --lib $(SRAM_LIB) $(EQUIV_BOXES_$(1):%=--blackbox %) --remove-port scan_out \
+	  -o $(2)/equiv/ref.v --findings $(2)/equiv/ref.found $(SYNTH_SOURCES)
+	python3 tools/eqcheck/drop_ports.py $(1) scan_out < $(3) > $(2)/equiv/netlist.v
+	@grep -E '^(x|undriven|full_case|parallel_case) ' $(2)/equiv/ref.found || true
+	sed -e "s|@TOP@|$(1)|" \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/equiv/ref.found && echo dont_care || echo free)|" \
+	  -e "s|@LIBERTY@|$(call synth_quoted,$(ASAP7_SS) $(abspath $(SRAM_LIB)))|" \
+	  -e "s|@CLOCKS@|$(call synth_quoted,$(EQUIV_CLOCKS_$(1)))|" \
+	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQUIV_CLOCKS_$(1))),off,on)|" \
+	  tools/eqcheck/job.yaml.in > $(2)/equiv/job.yaml
+	$(if $(wildcard $(2)/stages),echo "hints: ['stages']" >> $(2)/equiv/job.yaml)
+	cd $$(realpath $(2)) && $(EQUIV) --config equiv/job.yaml
+endef
+
+# C0 proves its plain build against the RTL, and then its netlist against the plain build, whose
+# registers have the same names: the proof straight from the RTL finds no relation between the
+# registers of the front end once many of them store their complement
+$(SYNTH_LEVELS:%=equiv-%): equiv-%: $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),$(SYNTH_DIR)/%/netlist.v) tools/eqcheck/job.yaml.in \
+	tools/eqcheck/drop_ports.py $(SYNTH_RTL) $(if $(filter C0,$(SYNTH_REVISION)),tools/eqcheck/pair.yaml.in)
+ifeq ($(SYNTH_REVISION),C0)
+	$(call equiv_rtl,$*,$(SYNTH_DIR)/$*/plain,$(SYNTH_DIR)/$*/plain/netlist.v)
 	rm -rf $(SYNTH_DIR)/$*/equiv
 	mkdir -p $(SYNTH_DIR)/$*/equiv
-	$(SYNTH) ref --top $* --lib $(SRAM_LIB) $(EQUIV_BOXES_$*:%=--blackbox %) --remove-port scan_out \
-	  -o $(SYNTH_DIR)/$*/equiv/ref.v --findings $(SYNTH_DIR)/$*/equiv/ref.found $(SYNTH_SOURCES)
+	cp $(SYNTH_DIR)/$*/plain/equiv/ref.v.boxes $(SYNTH_DIR)/$*/equiv/
+	python3 tools/eqcheck/drop_ports.py $* scan_out < $(SYNTH_DIR)/$*/plain/netlist.v > $(SYNTH_DIR)/$*/equiv/plain.v
 	python3 tools/eqcheck/drop_ports.py $* scan_out < $(or $(EQUIV_NETLIST),$(SYNTH_DIR)/$*/netlist.v) > $(SYNTH_DIR)/$*/equiv/netlist.v
-	@grep -E '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$*/equiv/ref.found || true
 	sed -e "s|@TOP@|$*|" \
-	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$*/equiv/ref.found && echo dont_care || echo free)|" \
 	  -e "s|@LIBERTY@|$(call synth_quoted,$(ASAP7_SS) $(abspath $(SRAM_LIB)))|" \
 	  -e "s|@CLOCKS@|$(call synth_quoted,$(EQUIV_CLOCKS_$*))|" \
 	  -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQUIV_CLOCKS_$*)),off,on)|" \
-	  tools/eqcheck/job.yaml.in > $(SYNTH_DIR)/$*/equiv/job.yaml
-	$(if $(wildcard $(SYNTH_DIR)/$*/stages),echo "hints: ['stages']" >> $(SYNTH_DIR)/$*/equiv/job.yaml)
-	cd $$(realpath $(SYNTH_DIR)/$*) && $(EQUIV) --config equiv/job.yaml
+	  tools/eqcheck/pair.yaml.in > $(SYNTH_DIR)/$*/equiv/pair.yaml
+	cd $$(realpath $(SYNTH_DIR)/$*) && $(EQUIV) --config equiv/pair.yaml
+else
+	$(call equiv_rtl,$*,$(SYNTH_DIR)/$*,$(or $(EQUIV_NETLIST),$(SYNTH_DIR)/$*/netlist.v))
+endif
