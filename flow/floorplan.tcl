@@ -76,6 +76,10 @@ if {$macro_plan eq "partitions"} {
   }
   set core_height [expr {$core_area / $core_width}]
 }
+# a later stepping may keep an earlier one's core (um), which the top's outline and channels fix
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {2 * int(ceil($core_height / $row_height / 2))}]
 set core_width [expr {$sites * $site_width}]

@@ -35,7 +35,7 @@ check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2);
 # every check runs to its end and reports, even after another has failed. The B0 checks compare
 # B0 with A0 and run in checks-b0 only; checks-bad shows every check failing once
 CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state \
-	check-release-layouts
+	check-release-layouts check-top-outline
 CHECKS_B0 = check-b0-freeze
 checks checks-bad:
 	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
@@ -320,6 +320,30 @@ ifneq ($(filter A0 B0,$(REVISION)),)
 else
 	@echo "check-release-layouts: not run in $(REVISION), which has no released layout"
 endif
+
+# C0 keeps A0's top outline and pins
+
+check-top-outline:
+ifeq ($(REVISION),C0)
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "== outline and pins of $(LAYOUT_BUILD)/rmi_top against A0's"
+	@$(call check_run,$(PYTHON) scripts/same_outline.py $(PNR_BUILD)/rmi_top/final.def $(LAYOUT_BUILD)/rmi_top/final.def,$(CHECKS_BUILD)/top_outline.log,same_outline)
+else
+	@echo "check-top-outline: not run in $(REVISION), whose top is A0's own layout or a change on it that sign-off's frozen check holds"
+endif
+
+# B0's top with one pin moved by 48 nm, against A0's
+check-top-outline-bad:
+	@mkdir -p $(CHECKS_BUILD)/outline_bad
+	$(PYTHON) tests/cases/shift_pin.py $(ECO_BUILD)/rmi_top/final.def $(CHECKS_BUILD)/outline_bad/rmi_top.def
+	@if $(call check_run,$(PYTHON) scripts/same_outline.py $(PNR_BUILD)/rmi_top/final.def $(CHECKS_BUILD)/outline_bad/rmi_top.def,$(CHECKS_BUILD)/outline_bad/check.log,same_outline); then \
+	  echo "check-top-outline-bad: the moved pin was not found"; exit 1; \
+	fi
+	@grep -qx 'same_outline: 1 miss(es)' $(CHECKS_BUILD)/outline_bad/check.log || \
+	  { echo "check-top-outline-bad: the check failed without the finding"; exit 1; }
+	@echo "check-top-outline-bad: the moved pin was found"
+
+.PHONY: check-top-outline check-top-outline-bad
 
 # A0's slice with one placement row moved by a site
 check-release-layouts-bad:

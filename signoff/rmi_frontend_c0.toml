@@ -59,4 +59,4 @@ reason = "READ takes its word address from cmd_arg[11:0] and START its clear fla
 # what they feed rests on its random runs; equivalence proves the layout equal to C0's synthesis
 [[retimed]]
 registers = ["*"]
-reason = "C0 synthesis lets each register store the RTL's value or its complement (tools/polarity.py); the equivalence checker proves the synthesized netlist equal to the RTL"
+reason = "C0 synthesis lets each register store the RTL's value or its complement (tools/polarity.py); the equivalence checker proves the synthesized front end equal to the RTL in two steps, through a build with every register at the RTL's value"

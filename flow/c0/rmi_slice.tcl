@@ -1,8 +1,12 @@
+# floorplan
+# A0's core: the top's outline and its 12 um channels fix the partitions' outlines, so C0 keeps
+# them whatever the area of its netlist
+set core_size {135.486 91.260}
+
 # placement
 set place_keep_repairs 0
 
 # repair
-set flop_slew_aim 60
 # registers that store their complement drive output ports straight from QN, without the inverter
 # that stood there in A0, so the outputs get buffers of their own too
 set port_buffers {-inputs -outputs}
