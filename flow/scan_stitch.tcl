@@ -88,9 +88,11 @@ if {[info exists scan_out_gate]} {
     if {![string match {scan_out\[*\]} [$output getName]]} {
       continue
     }
+    # names without brackets, which a reader would take for a bit of the port's bus
+    regexp {\[(\d+)\]} [$output getName] -> chain
     set chain_end [$output getNet]
-    set gate [odb::dbInst_create $block $master [$output getName]_gate]
-    set net [odb::dbNet_create $block [$output getName]_gated]
+    set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
     $output disconnect
     $output connect $net
     [$gate findITerm A] connect $chain_end

@@ -407,30 +407,33 @@ check-budgets-bad: $(BUDGETS_TABLES)/FF.tsv $(BUDGETS_TABLES)/SS.tsv
 	  { echo "check-budgets-bad: the check failed without the finding"; exit 1; }
 	@echo "check-budgets-bad: the raised minimum was found"
 
-# flat timing must fail on a budget set too high: the slice laid out again from C0's netlist with
-# the minimum of lane_data[0] raised by 150 ps, which drops its hold padding, and the hierarchy
-# timed at FF with that slice. It lays out a slice, so it takes some minutes and runs apart
+# flat timing must fail on a budget set too high: the front end laid out again from C0's netlist
+# with the minimum of opd_data raised by 150 ps, which drops its hold padding there, and the
+# hierarchy timed at FF with that front end. It lays out a partition, so it takes some minutes
+# and runs apart. A slice with every lane_data minimum raised passed, since those paths keep more
+# than 23 ps of hold in the top
 BUDGET_BAD = $(CHECKS_BUILD)/budget_bad
 BUDGET_BAD_LAYOUTS = $(C0_BUILD)
 check-flat-timing-budget-bad:
-	@rm -rf $(BUDGET_BAD); mkdir -p $(BUDGET_BAD)/constraints
-	$(PYTHON) tests/cases/raise_budget.py constraints/c0 $(BUDGET_BAD)/constraints rmi_slice lane_data 150
-	@printf 'source eco/constraints/rmi_slice.sdc\nsource %s\n' $(BUDGET_BAD)/constraints/rmi_slice_budgets.sdc \
-	  > $(BUDGET_BAD)/constraints/rmi_slice.sdc
-	@$(MAKE) --no-print-directory final-rmi_slice PNR_BUILD=$(BUDGET_BAD)/layout PNR_REVISION=c0 \
+	@rm -rf $(BUDGET_BAD); mkdir -p $(BUDGET_BAD)/constraints $(BUDGET_BAD)/layout
+	$(PYTHON) tests/cases/raise_budget.py constraints/c0 $(BUDGET_BAD)/constraints rmi_frontend opd_data 150 all
+	@printf 'source eco/constraints/rmi_frontend.sdc\nsource %s\n' $(BUDGET_BAD)/constraints/rmi_frontend_budgets.sdc \
+	  > $(BUDGET_BAD)/constraints/rmi_frontend.sdc
+	@cp -a $(BUDGET_BAD_LAYOUTS)/rmi_slice $(BUDGET_BAD)/layout/
+	@$(MAKE) --no-print-directory final-rmi_frontend PNR_BUILD=$(BUDGET_BAD)/layout PNR_REVISION=c0 \
 	  PNR_SDC_DIR=$(BUDGET_BAD)/constraints SYNTH_DIR=$(C0_SYNTH_DIR) SYNTH_REVISION=C0 \
-	  'PNR_SDC_INPUTS=$$(wildcard $(BUDGET_BAD)/constraints/*.sdc) eco/constraints/$$(1).sdc constraints/$$(1).sdc' \
+	  'PNR_SDC_INPUTS=$$(wildcard $(BUDGET_BAD)/constraints/$$(1)*.sdc) eco/constraints/$$(1).sdc constraints/$$(1).sdc' \
 	  > $(BUDGET_BAD)/layout.log 2>&1 || { tail -20 $(BUDGET_BAD)/layout.log; exit 1; }
 	@if $(call check_run,FLAT_SOURCE=given REVISION=C0 CORNER=FF MODE=func \
-	  FLAT_NETLIST_rmi_slice=$(BUDGET_BAD)/layout/rmi_slice/final.v FLAT_SPEF_rmi_slice=$(BUDGET_BAD)/layout/rmi_slice/final.spef \
-	  FLAT_NETLIST_rmi_frontend=$(BUDGET_BAD_LAYOUTS)/rmi_frontend/final.v FLAT_SPEF_rmi_frontend=$(BUDGET_BAD_LAYOUTS)/rmi_frontend/final.spef \
+	  FLAT_NETLIST_rmi_frontend=$(BUDGET_BAD)/layout/rmi_frontend/final.v FLAT_SPEF_rmi_frontend=$(BUDGET_BAD)/layout/rmi_frontend/final.spef \
+	  FLAT_NETLIST_rmi_slice=$(BUDGET_BAD_LAYOUTS)/rmi_slice/final.v FLAT_SPEF_rmi_slice=$(BUDGET_BAD_LAYOUTS)/rmi_slice/final.spef \
 	  FLAT_NETLIST_rmi_top=$(BUDGET_BAD_LAYOUTS)/rmi_top/final.v FLAT_SPEF_rmi_top=$(BUDGET_BAD_LAYOUTS)/rmi_top/final.spef \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl,$(BUDGET_BAD)/timing.log,flat_timing); then \
 	  echo "check-flat-timing-budget-bad: flat timing passed with a budget set too high"; exit 1; \
 	fi
 	@grep -q '^FAIL hold worst slack' $(BUDGET_BAD)/timing.log || \
 	  { echo "check-flat-timing-budget-bad: the run failed without a hold finding"; exit 1; }
-	@grep -A3 '^FAIL hold' $(BUDGET_BAD)/timing.log | head -4
+	@grep '^FAIL hold' $(BUDGET_BAD)/timing.log
 	@echo "check-flat-timing-budget-bad: the budget set too high fails flat timing at FF"
 
 .PHONY: budgets check-budgets check-budgets-bad check-flat-timing-budget-bad

@@ -117,8 +117,8 @@ reason = "asynchronous reset pins, each sampled on both edges by an rmi_reset_sy
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset_ctrl.core_rst_n", "u_reset_ctrl.frontend_rst_n", "u_reset_ctrl.slice_rst_n"]
-reason = "the pin reaches these registers only through the reset synchronizer's test-mode bypass, which test_mode at 0 closes in func"
+to = ["u_reset_ctrl.core_rst_n"]
+reason = "the pin reaches this register only through the reset synchronizer's test-mode bypass, which test_mode at 0 closes in func; in C0 the partitions' reset registers load from it"
 
 [[crossing]]
 scheme = "static"

@@ -1,10 +1,12 @@
-"""Copy the committed budgets with the first minimum of one bus raised, which the budget check must refuse."""
+"""Copy the committed budgets with the first minimum of one bus raised, which the budget check must refuse,
+or with every minimum of the bus raised (a sixth argument: all), which flat timing must refuse."""
 
 import pathlib
 import re
 import sys
 
 source, target, partition, bus, amount = sys.argv[1:6]
+every = len(sys.argv) > 6 and sys.argv[6] == "all"
 source = pathlib.Path(source)
 target = pathlib.Path(target)
 target.mkdir(parents=True, exist_ok=True)
@@ -17,12 +19,13 @@ raised = None
 for path in files:
     text = path.read_text()
     if path.name == f"{partition}_budgets.sdc":
-        match = line.search(text)
-        if not match:
+        matches = list(line.finditer(text))
+        if not matches:
             sys.exit(f"raise_budget: {path} sets no minimum of {bus}")
-        value = float(match.group(2)) + float(amount)
-        text = text[: match.start(2)] + f"{value:g}" + text[match.end(2) :]
-        raised = f"{match.group(0)} -> {value:g}"
+        for match in reversed(matches if every else matches[:1]):
+            value = float(match.group(2)) + float(amount)
+            text = text[: match.start(2)] + f"{value:g}" + text[match.end(2) :]
+        raised = f"{len(matches) if every else 1} minimum(s) of {bus} raised by {amount} ps"
     (target / path.name).write_text(text)
 if raised is None:
     sys.exit(f"raise_budget: no {partition}_budgets.sdc in {source}")
