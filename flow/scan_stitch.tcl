@@ -88,9 +88,11 @@ if {[info exists scan_out_gate]} {
     if {![string match {scan_out\[*\]} [$output getName]]} {
       continue
     }
-    # names without brackets, which a reader would take for a bit of the port's bus
+    # names without brackets, which a reader would take for a bit of the port's bus; the chain's own
+    # net bore the port's name and must lose it, since the port now leaves the gate
     regexp {\[(\d+)\]} [$output getName] -> chain
     set chain_end [$output getNet]
+    $chain_end rename scan_out_chain_$chain
     set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
     set net [odb::dbNet_create $block scan_out_gated_$chain]
     $output disconnect
