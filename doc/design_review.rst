@@ -197,8 +197,8 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
        the figure measured. Flat timing of the whole C0 hierarchy at FF with
        10 ps of uncertainty proves them.
      - ``check-flat-timing`` in ``make checks-c0``;
-       ``check-flat-timing-budget-bad`` (lane_data[0] raised by 150 ps fails);
-       ``check-budgets``
+       ``check-flat-timing-budget-bad`` (the front end laid out with the
+       ``opd_data`` minimum raised by 150 ps); ``check-budgets``
    * - C0-2
      - A register that stores its complement is reset to the complement of
        the RTL's value, or shifts an inverted value, and an output or control

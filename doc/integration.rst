@@ -450,3 +450,35 @@ equal to A0's netlist. The B0 netlist, GDS, SPEF, Liberty views and reports
 replace A0's, and the B0 SDC files hold the tightened uncertainty and
 transition limit, which the chip's own timing must apply to the macro's
 surroundings as well.
+
+C0
+--
+
+C0 is a full-layer stepping, laid out afresh from the same RTL and timed at
+B0's values: 10 ps of hold uncertainty and a maximum transition of 90 ps. Its
+views stand in ``build/handoff/c0/`` beside A0's and B0's, and its SDC files are
+``constraints/c0/``. For the chip, these stay as in A0 and B0:
+
+- The outline (343.3 x 264.6 um), every pin's shape and place, and the pin
+  order, which the project's outline check compares with A0's layout.
+- The supply straps on M7 and the IR-drop shares, the port budgets of the
+  slot's own ports, the clocks and modes.
+- The scan chains' count, clocks and lengths, but for chain 3, which has
+  1,835 flops, since C0's synthesis joins one pair of equal registers in the
+  front end (7,340 flops against 7,341).
+
+These change:
+
+- In functional mode every ``scan_out`` is held at 0 by a gate with
+  ``test_mode``, as the RTL ties it. In A0 and B0 it showed the last flop of its
+  chain. ``test_mode`` must be 1 to observe the chains, as it already must be
+  to shift.
+- Many registers store the complement of the RTL's value. A pattern tool that
+  maps scanned bits to RTL names must read the polarity column of each level's
+  ``registers.tsv`` from C0's synthesis. Each flop on a chain still inverts,
+  so the chains' polarities are as in A0.
+- The top's crossing and APB read-data registers sit behind 62 clock gates of
+  their own, which ``test_mode`` opens like the others.
+- The slot's internal clock insertion and each partition's feed differ (see
+  the run record of C0's sign-off for the figures), so the chip's tree
+  balances against C0's Liberty views, as for any new stepping.

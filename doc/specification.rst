@@ -766,3 +766,139 @@ netlist is A0's routed netlist, so that the equivalence check proves B0 equal to
 A0. A goal holds the moved cells to 2% of A0's placed cells. The locked limits
 fix the maximum transition at 120 ps for both revisions, so B0's 90 ps stands in
 its constraints, which sign-off's electrical check reads.
+
+Stepping C0
+-----------
+
+C0 is a full-layer stepping, laid out afresh from the frozen RTL and signed off
+from the start at B0's values: hold uncertainty 10 ps and maximum transition
+90 ps, with every other target of A0. Its aim is to cut the cells that carry no
+function at their causes. The top's outline (343.3 x 264.6 um), its pins and
+their order are A0's, and the partitions keep their outlines, so C0's freed
+area shows as lower utilization. The 52% and 50% of the slices and the front
+end sized the outlines from the first synthesis and are not targets of C0.
+A0 and B0 keep their layouts, which a check holds to release 1.0's digests.
+
+C0's flow settings stand in ``flow/c0/`` over each level's own, its
+constraints in ``constraints/c0/``, and its layouts in ``build/c0``. Every
+setting that C0 adds to a shared script is off in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Class
+     - Cause in B0
+     - Change in C0
+   * - Inverters on flip-flop outputs
+     - The kit's flip-flops have only an inverted output, and synthesis kept
+       every register's polarity.
+     - Synthesis chooses each register's polarity in a first pass, and the
+       second follows it. The top's crossing and APB read-data registers,
+       which keep their polarity, get clock gates in place of their hold
+       loops.
+   * - Hold buffers
+     - Every partition input had a minimum delay of 0, and hold repair used
+       buffers, padded ends that met hold narrowly, and the top fed its
+       partitions by the worst hold at their pins.
+     - Port budgets from the top (below), HB delay cells for hold repair
+       alone, padding of missing ends only, and each partition fed so that its
+       registers meet the top's.
+   * - Repair buffers
+     - Timing-driven placement kept its trial repairs, small flip-flops drove
+       their loads through repeaters, and the router's repair buffered block
+       inputs and wires over blocks against crosstalk.
+     - The placer's repairs are left out, the top's flip-flops are sized up
+       to a 60 ps output, and the crosstalk buffering is off.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each partition pin's budgets are derived from the top's context.
+``scripts/partition_budgets.tcl`` times B0's routed hierarchy flat, at FF for
+the minimums and at SS for the maximums, one corner a session, and writes
+``constraints/c0/NAME_budgets.sdc``. An input's minimum is the earliest data
+arrival at the pin, from the launching register's clock arrival and its least
+clock-to-output through the least wire and cell delay, less the mean clock
+arrival at the partition's registers, taken over all copies. Its maximum is the
+latest arrival less the same mean. For an output, the minimum is the least
+delay from the pin to a capturing register less that register's clock arrival
+and hold time, plus the partition's mean, and the maximum follows alike from
+the longest path and the setup time. Minimums are lowered by 15 ps and
+maximums raised by 40 ps (at most 720 ps) for what C0 rebuilds: B0's register
+pairs across partition pins lie within 21.5 ps of each other at FF, against a
+bar of 30 ps. A bus gets one line where its bits lie within 20 ps, else a line
+a bit. Sign-off's port entries (``signoff/NAME_c0.ports.toml``) are written
+from the same files. Flat timing of the C0 hierarchy at FF with 10 ps of
+uncertainty proves the budgets, and it fails on a slice laid out with one
+minimum raised by 150 ps.
+
+The budgets leave the partitions more time than the 250 ps of the timing
+budgets above: the slice's ``lane_data`` may arrive 255 to 490 ps after its
+registers' mean, and the front end's ``opd_data`` 513 ps. Minimums lie between
+0 and 49 ps in the slice. The front end's pass-through inputs come out at -36
+to -26 ps, since its registers sat about 15 ps behind the top's at FF in B0.
+
+Cells by class
+~~~~~~~~~~~~~~
+
+Routed cells of each level by class (``make cell-classes``), taps, fillers and
+decaps left out. A0 and B0 are the release 1.0 layouts; C0 is the layout of
+run r014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Class
+     - ``rmi_slice`` A0 / B0 / C0
+     - ``rmi_frontend`` A0 / B0 / C0
+     - ``rmi_top`` own A0 / B0 / C0
+   * - Logic
+     - 10,374 / 10,375 / 12,355
+     - 29,986 / 29,990 / 32,911
+     - 2,255 / 2,255 / 3,293
+   * - Flip-flops
+     - 4,983 / 4,983 / 4,983
+     - 7,341 / 7,341 / 7,340
+     - 2,031 / 2,031 / 2,031
+   * - Clock gates
+     - 9 / 9 / 9
+     - 11 / 11 / 11
+     - 1 / 1 / 63
+   * - Inverters on flip-flop outputs
+     - 2,432 / 2,431 / 654
+     - 3,701 / 3,697 / 910
+     - 1,950 / 1,950 / 287
+   * - Port buffers
+     - 724 / 724 / 354
+     - 995 / 995 / 2,399
+     - 1,128 / 1,128 / 1,153
+   * - Hold buffers
+     - 3,223 / 3,837 / 2,127
+     - 4,800 / 5,761 / 4,098
+     - 920 / 920 / 98
+   * - Clock tree
+     - 172 / 172 / 137
+     - 505 / 505 / 445
+     - 121 / 121 / 112
+   * - Design-rule and timing repair buffers
+     - 3,675 / 3,679 / 3,578
+     - 10,308 / 10,336 / 9,302
+     - 11,860 / 11,866 / 8,077
+   * - Total
+     - 25,592 / 26,210 / 24,197
+     - 57,647 / 58,636 / 57,416
+     - 20,266 / 20,272 / 15,114
+   * - Synthesized
+     - 18,121 / 18,121 / 18,042
+     - 42,398 / 42,398 / 40,579
+     - 6,235 / 6,235 / 5,650
+
+The design places 169,318 cells in C0, against 180,281 in A0 and 183,748 in B0,
+with 31,691 repair buffers against 36,868 in B0.
+C0's synthesis turns most inverters on flip-flop outputs into logic that reads
+QN, which shows as more logic cells. Port buffers count their own class only
+while they stay buffers; hold repair that turns one into a delay cell moves it
+to the hold buffers. The front end's outputs get buffers in C0, since
+complemented registers drive them straight from QN.

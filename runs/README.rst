@@ -340,3 +340,47 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 20,272
      - 2,346
+   * - `r013 <r013-c0-trials.rst>`_
+     - 1224002
+     - C0, all levels
+     - trials to routing in scratch folders
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - 161,588 (trial c0t, design)
+     - not run
+   * - `r014 <r014-c0-signoff.rst>`_
+     - fb6524b
+     - rmi_slice C0
+     - SIGNOFF PASS, in place
+     - +61.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 24,197
+     - 3,976
+   * - `r014 <r014-c0-signoff.rst>`_
+     - fb6524b
+     - rmi_frontend C0
+     - SIGNOFF FAIL (electrical), in place
+     - +22.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 57,416
+     - 8,066
+   * - `r014 <r014-c0-signoff.rst>`_
+     - fb6524b
+     - rmi_top C0
+     - SIGNOFF FAIL (scan-output gate names, slew), in place
+     - +98.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 15,114
+     - 1,914
