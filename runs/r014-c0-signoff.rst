@@ -36,8 +36,12 @@ the gated outputs are constant, so A0's ``set_max_delay`` to them matched no pat
 now lift it in func. The crossing entry for ``rst_n`` named the partitions' reset registers, which C0's synthesis
 loads from ``core_rst_n``, so it now names ``core_rst_n`` alone. Power and IR drop stopped on the same names
 (``instance scan_out\[0\]_gate:Y not found``), and ``levels`` fails with the front end. 23 pins read over 90 ps at SS (worst 105.4 ps at
-``load_slew59143/A``), as in the front end. The fixes are committed, and a top rebuilt with them was not signed off
-in this run.
+``load_slew59143/A``), as in the front end. The top was rebuilt with the fixes (``build/c0top2``, the partitions'
+layouts byte for byte as above) and run with ``--only structure,parasitics,exceptions,crossings,power,equiv``:
+structure, equivalence, crossings, parasitics and power pass, and power reads 97.13 mW for the whole design
+(B0 97.67 mW). Exceptions still failed there, because sign-off keeps the bound on the scan outputs that C0's
+constraints lifted at run time, so C0's top constraints are now a file of their own without that bound; with it,
+``--only sdc,exceptions,constrained`` passes on the rebuilt top. No whole run of the rebuilt top was made.
 
 Figures
 -------
@@ -68,7 +72,7 @@ Sign-off's figures in mode func, SS / TT / FF, in ps.
    * - rmi_top_c0
      - +98.1 / +211.3 / +273.3
      - +24.4 / +12.6 / +7.0
-     - not measured
+     - 97.13, whole design (B0 97.67), on the rebuilt top
      - not measured
      - 15,114
 
@@ -132,8 +136,8 @@ C0's targets
      - no
    * - Power at TT, at most 92.8 mW
      - 97.67 mW
-     - not measured at the top; slice 18.87 mW, front end 15.91 mW (B0 18.97, 15.92)
-     - not measured
+     - 97.13 mW, on the rebuilt top
+     - no
    * - Setup at SS, at least +20 ps at every level and flat
      - +75.5, +8.9, +142.3, flat +16.8
      - +61.2, +22.7, +98.1, flat +11.3
@@ -143,7 +147,7 @@ What failed or was left out
 ---------------------------
 
 - The front end's and the top's slew on extracted wires, and the top's scan-output naming, as above.
-- The top's fixed layout was built (``build/c0top``) and not signed off here.
+- The rebuilt top had only the partial run above, and its constraints changed after it.
 - The repair buffers and placed cells stay over C0's targets. The slice's repair grew from 2,400 to 3,578 when its
   flip-flops went back to their synthesized sizes for power (r013).
 - The hold buffers of the slice and the front end stay over 3%; the budget check above shows that the margins, not
