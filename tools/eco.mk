@@ -1,10 +1,11 @@
 ECO_BUILD ?= build/eco
 
-# B0: one script on each level's routed A0 database, with the B0 constraints. It runs again when
-# the content of the script, its settings, the level's settings and constraints, the A0 layout or,
-# at the top, the partitions' B0 views change
+# B0: one script on each level's routed A0 database, with the B0 constraints, and laypnr's own
+# repair commands in eco_b0.tcl. It runs again when the content of the script, its settings, the
+# hook, the level's settings and constraints, the A0 layout or, at the top, the partitions' B0
+# views change
 eco_env = DESIGN=$(1) BUILD_DIR=$(ECO_BUILD)/$(1) START_DB=$(PNR_BUILD)/$(1)/12_final.odb \
-	SDC=eco/constraints/$(1).sdc
+	SDC=eco/constraints/$(1).sdc FLOW_HOOK=tools/eco_b0.tcl
 eco_run = $(call eco_env,$(1)) $(3) $(PNR) -exit $(2) > $(ECO_BUILD)/$(1)/$(4).log 2>&1 \
 	|| { tail -30 $(ECO_BUILD)/$(1)/$(4).log; rm -f $(5); exit 1; }
 eco_stamp = { cat $(2); } | sha256sum > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -16,7 +17,7 @@ ECO_VIEWS = $(foreach level,$(PNR_PARTITIONS),$(ECO_BUILD)/$(level)/$(level).lef
 define eco_level
 $(ECO_BUILD)/$(1)/b0.sum: $(PNR_BUILD)/$(1)/12_final.sum $(2) FORCE
 	@mkdir -p $$(@D)
-	@$$(call eco_stamp,$(1),eco/b0.tcl eco/b0_settings.tcl flow/common.tcl flow/$(1).tcl \
+	@$$(call eco_stamp,$(1),eco/b0.tcl eco/b0_settings.tcl tools/eco_b0.tcl flow/common.tcl flow/$(1).tcl \
 	  eco/constraints/$(1).sdc constraints/$(1).sdc $(PNR_BUILD)/$(1)/12_final.sum $(2))
 $(ECO_BUILD)/$(1)/12_final.odb: $(ECO_BUILD)/$(1)/b0.sum | $(PNR_BUILD)/$(1)/12_final.odb $(2)
 	$$(call eco_run,$(1),eco/b0.tcl,CORNERS="$(PNR_REPAIR_CORNERS)",b0,$$@)
