@@ -82,10 +82,9 @@ foreach mode $repair_modes {
   set ::env(SDC_MODE) $mode
   read_timing
   set mode_read $mode
-  repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args $extraction -repair_args {-skip_cell_moves -skip_last_gasp -skip_vt_swap} \
-    -hold_args {-skip_cell_moves} -design_args {-case_ports} \
-    -route_args [list -output_drc $build/reports/eco_drc_$mode.rpt]
+  # the layout tool's routed repair, in its hook
+  routed_timing_repair $eco_rounds $eco_setup_margin $eco_hold_margin $extraction \
+    $build/reports/eco_drc_$mode.rpt
 }
 
 # the router's extraction reads long wires low, so the last repair runs on sign-off's extraction
@@ -98,8 +97,7 @@ foreach mode [concat $mode_read [lsearch -all -inline -not -exact $repair_modes 
   read_timing
   set mode_read $mode
   read_finished_parasitics $build/eco_check.spef
-  repair_design -slew_margin $eco_slew_margin -case_ports
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -hold_missed_only
+  extracted_check_repair $eco_slew_margin $eco_hold_margin
 }
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc_check.rpt
