@@ -96,13 +96,27 @@ if {[info exists scan_out_gate]} {
     set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
     set net [odb::dbNet_create $block scan_out_gated_$chain]
     $output disconnect
-    $output connect $net
     [$gate findITerm A] connect $chain_end
     [$gate findITerm B] connect $test_mode
     [$gate findITerm Y] connect $net
     set box [$output getBBox]
-    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    # the port's buffer, which the repair stage's port buffering leaves out on an output that case
+    # analysis holds constant
+    if {[info exists scan_out_buffer]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
+      set port_net [odb::dbNet_create $block scan_out_port_$chain]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $output connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      $output connect $net
+    }
     incr gated
   }
   detailed_placement

@@ -33,7 +33,8 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 
 # names of the cells that the layout flow inserts
 HOLD = re.compile(r"^hold\d+$")
-PORT = re.compile(r"^(input|output)\d+$")
+# the port buffers, and at the C0 top those of the scan outputs behind their test-mode gates
+PORT = re.compile(r"^((input|output)\d+|scan_out_buffer_\d+)$")
 CLOCK = re.compile(r"^(clkbuf_\w+|clock_\w+|memory_clock_\d+_buffer|\w+_clock_buffer)$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire)\d+$")
 INSERTED = re.compile(r"^[a-z_]+\d+$")

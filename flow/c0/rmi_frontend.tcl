@@ -15,4 +15,21 @@ set port_buffers {-inputs -outputs}
 # the budgets from the top's timing give each pass-through port its real hold, so no port keeps
 # more in hand than the others
 set port_hold_margin {}
+# most of the front end's hold buffers pad paths from one register to the next (2,262 of 3,947 on
+# the first C0 front end, 809 on the ports' paths), which met sign-off's hold with 4.8 ps at FF
+# after 10 ps here, and the flat timing of the C0 top read the same path (run r014). The tree and
+# the global routes keep less in hand, and the routed layout is repaired once more on sign-off's
+# extraction
+set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# finishing
+# the first C0 layout read 15 pins over the 90 ps slew limit on sign-off's extraction (worst
+# 110.2 ps) that the global routes read under it, and 25% of the limit in hand on the global routes
+# still left 14 (run r014). The routed layout's design rules and hold are therefore repaired once
+# more on that extraction, with 10% of the limit and 2 ps in hand, in rounds on each round's own
+# routes until one finds nothing to repair: in a trial the first round left 10 pins over, and four
+# rounds none (run r015)
+set extracted_slew_margin 10
+set extracted_rounds 8
+set extracted_hold_margin 2
