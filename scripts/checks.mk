@@ -72,7 +72,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_level,$(level))))
 
 check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
 
-# two scan inputs exchanged, which the trace sees, and one scan enable tied low, which only the shift sees
+# two scan inputs exchanged, which the trace sees, and one scan enable tied low, which only the shift
+# sees; in C0 also a scan-output gate of the top held by scan_en in place of test_mode, which the
+# trace must not pass
 check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
 	@for fault in swap enable; do \
 	  folder=$(CHECKS_BUILD)/scan_bad/$$fault; rm -rf $$folder; mkdir -p $$folder; \
@@ -84,6 +86,17 @@ check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
 	  grep -q -E '^FAIL|SCAN FAIL' $$folder/trace.log $$folder/shift.log 2>/dev/null || \
 	    { echo "check-scan-shift-bad: the run failed without a finding"; exit 1; }; \
 	done
+ifeq ($(REVISION),C0)
+	@folder=$(CHECKS_BUILD)/scan_bad/gate; rm -rf $$folder; mkdir -p $$folder; \
+	echo "== scan trace of rmi_top with a fault (gate)"; \
+	$(PYTHON) tests/cases/scan_fault.py gate $(call check_netlist,rmi_top) $$folder/rmi_top.v || exit 1; \
+	if $(call check_run,DESIGN=rmi_top NETLIST=$$folder/rmi_top.v OUT=$$folder CHAIN_DIR=$(CHECKS_BUILD)/scan \
+	  $(OPENROAD) -no_init -exit scripts/scan_trace.tcl,$$folder/trace.log,scan_trace); then \
+	  echo "check-scan-shift-bad: the gate fault was not found"; exit 1; \
+	fi; \
+	grep -q '^FAIL chain 0 forks or stops' $$folder/trace.log || \
+	  { echo "check-scan-shift-bad: the trace failed without finding the gate"; exit 1; }
+endif
 	@echo "check-scan-shift-bad: every fault was found"
 
 # clock slew

@@ -28,18 +28,43 @@ if {[catch {read_verilog $netlist; link_design $design} message]} {
 set block [ord::get_db_block]
 puts "scan_trace: $design from $netlist, [llength [$block getInsts]] instances"
 
+# whether a net carries test_mode itself, straight from its port or through the buffers and an
+# even count of inverters that repair puts on the port's net
+proc carries_test_mode {net} {
+  set port [$::block findBTerm test_mode]
+  if {$port eq "NULL"} {
+    return 0
+  }
+  set inversions 0
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {$net eq [$port getNet]} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # an AND gate whose other input is test_mode passes the chain in test mode, where the scan outputs
 # of some steppings are gated
 proc test_mode_gate {inst iterm} {
   if {![string match AND2* [[$inst getMaster] getName]]} {
     return 0
   }
-  set port [$::block findBTerm test_mode]
-  if {$port eq "NULL"} {
-    return 0
-  }
   foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && $input ne $iterm && [$input getNet] eq [$port getNet]} {
+    if {[$input isInputSignal] && $input ne $iterm && [carries_test_mode [$input getNet]]} {
       return 1
     }
   }

@@ -1,4 +1,5 @@
-"""Copy a stitched netlist with one scan fault: swap, cut or enable."""
+"""Copy a stitched netlist with one scan fault: swap, cut, enable, or gate (the first scan-output
+gate of a C0 top held by scan_en in place of test_mode)."""
 
 import re
 import sys
@@ -38,6 +39,14 @@ elif kind == "enable":
     start, end, net = pin(first, "SE")
     text = replace(text, [(start, end, "1'b0")])
     note = f"scan enable of {first.group(1)} tied low"
+elif kind == "gate":
+    # the gate is made with the chain on A and test_mode on B
+    gate = re.search(r"^ AND2x\d_ASAP7_75t_S?L (scan_out_gate_\d+) +\((.*?)\);", text, re.M | re.S)
+    if gate is None:
+        sys.exit(f"scan_fault: no scan-output gate in {source}")
+    start, end, net = pin(gate, "B")
+    text = replace(text, [(start, end, "scan_en")])
+    note = f"input B of {gate.group(1)} on scan_en in place of {net}"
 else:
     sys.exit(f"scan_fault: unknown fault {kind}")
 
