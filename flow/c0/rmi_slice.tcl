@@ -15,6 +15,10 @@ set port_buffers {-inputs -outputs}
 # the first C0 slice fed memory clock buffers from stages so far up the tree that their inputs read
 # 99.6 ps at the slow corner, over the 90 ps limit
 set memory_feed_slew 55
+# one gated branch's buffer drives eight others across 107 um (clknet_0__04073_), which read 70.6 ps
+# at SS and 58.9 ps at TT in run r014 and, routed anew, 75.6 and 64.2 ps in run r015, over the
+# 60 ps bar at TT. The tree is built to 65 ps at the slow corner in place of 80
+set clock_slew 65
 # most of the slice's hold buffers pad paths from one register to the next (947 of 1,616 on the
 # first C0 slice, and 402 on the ports' paths), which met sign-off's hold with 5.9 ps at FF after
 # 8 ps here (run r014). The tree and the global routes keep less in hand, and the routed layout is
