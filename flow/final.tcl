@@ -65,6 +65,10 @@ if {[info exists extracted_slew_margin]} {
       repair_design -slew_margin $extracted_slew_margin
       read_timing
     }
+    # setup, where a level asks for more in hand on the extraction than the global routes kept
+    if {[info exists extracted_setup_margin]} {
+      repair_timing -setup -setup_margin $extracted_setup_margin
+    }
     # and hold, where the earlier stages kept a small margin so as to pad only what the extracted
     # wires still miss
     if {[info exists extracted_hold_margin]} {

@@ -33,3 +33,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set extracted_slew_margin 10
 set extracted_rounds 8
 set extracted_hold_margin 2
+# sign-off counts the port budgets from a mean clock arrival 5.6 ps later than the flow's (223.0
+# against 217.4 ps at SS), so the scan_in[0] path to st_start's scan input read +24.4 ps in the flow
+# and +18.8 ps at sign-off, under C0's +20 ps (run r015). Setup is repaired on the extraction to
+# 30 ps, which a trial took to +26.7 ps at sign-off
+set extracted_setup_margin 30
