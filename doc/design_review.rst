@@ -7,7 +7,7 @@ cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. Rows DR-1 to DR-12 come from that review. A
 second review of the plan, made the same way, gave rows R2-1 to R2-4. Every
 case held for the plan as written, and the plan was changed as stated. No
-requirement was eased. Rows C0-1 to C0-4 are the risks of the C0 stepping
+requirement was eased. Rows C0-1 to C0-5 are the risks of the C0 stepping
 (see the specification, section "Stepping C0"), each with the check or run that
 covers it. Tests are named by the testbench's ``+test`` plusarg.
 
@@ -226,3 +226,18 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
        are rebuilt and their DEFs compared with release 1.0's digests.
      - ``check-release-layouts`` in ``make checks`` and ``make checks-b0``;
        ``check-release-layouts-bad``
+   * - C0-5
+     - The repair rounds on the routed layout's extraction route changed nets
+       again, and the router leads a neighbour round a detour or keeps a split
+       net's old wire, so that a net under the slew limit before a round is
+       over it after (137.8 ps and 148.7 ps on top nets in the trials), or the
+       smaller hold margins leave a path under hold at sign-off.
+     - serious
+     - The wires of nets on changed cells are taken up, and the rounds go on
+       until one finds nothing to repair on the extraction of the last
+       routes, which uses sign-off's engine and rules. The gated scan
+       outputs' test-mode input may come through repair's buffers, which the
+       scan trace follows.
+     - sign-off's ``electrical`` and ``slack`` on every C0 level (run r015
+       and the release run); ``check-scan-shift`` of the top and its gate
+       fault in ``check-scan-shift-bad``

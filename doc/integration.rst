@@ -472,7 +472,7 @@ These change:
 - In functional mode every ``scan_out`` is held at 0 by a gate with
   ``test_mode``, as the RTL ties it. In A0 and B0 it showed the last flop of its
   chain. ``test_mode`` must be 1 to observe the chains, as it already must be
-  to shift.
+  to shift. A BUFx2 behind each gate drives the port.
 - Many registers store the complement of the RTL's value. A pattern tool that
   maps scanned bits to RTL names must read the polarity column of each level's
   ``registers.tsv`` from C0's synthesis. Each flop on a chain still inverts,

@@ -803,7 +803,9 @@ setting that C0 adds to a shared script is off in A0.
        partitions by the worst hold at their pins.
      - Port budgets from the top (below), HB delay cells for hold repair
        alone, padding of missing ends only, and each partition fed so that its
-       registers meet the top's.
+       registers meet the top's. The slice and the front end keep 4 and 5 ps
+       of hold in hand up to routing, in place of 8 and 10 ps, and 2 ps on the
+       routed layout's extraction (below).
    * - Repair buffers
      - Timing-driven placement kept its trial repairs, small flip-flops drove
        their loads through repeaters, and the router's repair buffered block
@@ -844,7 +846,7 @@ Cells by class
 
 Routed cells of each level by class (``make cell-classes``), taps, fillers and
 decaps left out. A0 and B0 are the release 1.0 layouts; C0 is the layout of
-run r014.
+run r015.
 
 .. list-table::
    :header-rows: 1
@@ -855,9 +857,9 @@ run r014.
      - ``rmi_frontend`` A0 / B0 / C0
      - ``rmi_top`` own A0 / B0 / C0
    * - Logic
-     - 10,374 / 10,375 / 12,355
-     - 29,986 / 29,990 / 32,911
-     - 2,255 / 2,255 / 3,293
+     - 10,374 / 10,375 / 12,351
+     - 29,986 / 29,990 / 32,898
+     - 2,255 / 2,255 / 3,283
    * - Flip-flops
      - 4,983 / 4,983 / 4,983
      - 7,341 / 7,341 / 7,340
@@ -867,38 +869,54 @@ run r014.
      - 11 / 11 / 11
      - 1 / 1 / 63
    * - Inverters on flip-flop outputs
-     - 2,432 / 2,431 / 654
-     - 3,701 / 3,697 / 910
-     - 1,950 / 1,950 / 287
+     - 2,432 / 2,431 / 658
+     - 3,701 / 3,697 / 905
+     - 1,950 / 1,950 / 286
    * - Port buffers
-     - 724 / 724 / 354
-     - 995 / 995 / 2,399
-     - 1,128 / 1,128 / 1,153
+     - 724 / 724 / 545
+     - 995 / 995 / 2,529
+     - 1,128 / 1,128 / 924
    * - Hold buffers
-     - 3,223 / 3,837 / 2,127
-     - 4,800 / 5,761 / 4,098
-     - 920 / 920 / 98
+     - 3,223 / 3,837 / 1,363
+     - 4,800 / 5,761 / 3,101
+     - 920 / 920 / 551
    * - Clock tree
-     - 172 / 172 / 137
+     - 172 / 172 / 200
      - 505 / 505 / 445
-     - 121 / 121 / 112
+     - 121 / 121 / 156
    * - Design-rule and timing repair buffers
-     - 3,675 / 3,679 / 3,578
-     - 10,308 / 10,336 / 9,302
-     - 11,860 / 11,866 / 8,077
+     - 3,675 / 3,679 / 3,579
+     - 10,308 / 10,336 / 11,605
+     - 11,860 / 11,866 / 8,308
    * - Total
-     - 25,592 / 26,210 / 24,197
-     - 57,647 / 58,636 / 57,416
-     - 20,266 / 20,272 / 15,114
+     - 25,592 / 26,210 / 23,688
+     - 57,647 / 58,636 / 58,834
+     - 20,266 / 20,272 / 15,602
    * - Synthesized
      - 18,121 / 18,121 / 18,042
      - 42,398 / 42,398 / 40,579
      - 6,235 / 6,235 / 5,650
 
-The design places 169,318 cells in C0, against 180,281 in A0 and 183,748 in B0,
-with 31,691 repair buffers against 36,868 in B0.
+The design places 169,188 cells in C0, against 180,281 in A0 and 183,748 in B0,
+with 34,229 repair buffers against 36,868 in B0.
 C0's synthesis turns most inverters on flip-flop outputs into logic that reads
 QN, which shows as more logic cells. Port buffers count their own class only
 while they stay buffers; hold repair that turns one into a delay cell moves it
 to the hold buffers. The front end's outputs get buffers in C0, since
 complemented registers drive them straight from QN.
+
+Repair on the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global routes read some long nets under the 90 ps limit that sign-off's
+extraction of the routed layout reads over it (15 pins of the front end and 23
+of the top in run r014). C0's finishing step therefore extracts the routed
+layout with sign-off's engine and rules, repairs design rules with 10% of the
+limit in hand and, in the partitions, hold with 2 ps, and routes the changed
+nets again; the rounds repeat on each round's own routes until one finds
+nothing to repair (at most eight). Before each round's routes, the wires of
+every net on an added, resized or moved cell are taken up, since the router
+kept a split net's old wire on the driver's side. The top's scan-output gates
+drive their ports through a buffer of their own, which the flow's port
+buffering leaves out on outputs that case analysis holds constant. Run r015
+records the rounds.

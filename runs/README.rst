@@ -384,3 +384,36 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 15,114
      - 1,914
+   * - `r015 <r015-c0-closure.rst>`_
+     - 71323cf
+     - rmi_slice C0
+     - SIGNOFF PASS, in place
+     - +93.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 23,688
+     - 3,945
+   * - `r015 <r015-c0-closure.rst>`_
+     - 96500ce
+     - rmi_frontend C0
+     - SIGNOFF PASS, in place (+26.7 ps with 48e3e3c's setup repair, ``--only``)
+     - +18.8
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 58,834
+     - 8,131
+   * - `r015 <r015-c0-closure.rst>`_
+     - 71323cf
+     - rmi_top C0
+     - SIGNOFF PASS, in place
+     - +71.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 15,602
+     - 1,949

@@ -42,18 +42,18 @@ rmi_frontend_c0,bench_cycles,8265
 rmi_frontend_c0,bench_peak_llrs_per_cycle,64
 rmi_frontend_c0,bench_read_latency_cycles,7
 rmi_frontend_c0,bench_sustained_llrs_per_cycle,58.16
-rmi_frontend_c0,cell_area_um2,8065.58
+rmi_frontend_c0,cell_area_um2,8131.44
 rmi_frontend_c0,core_area_um2,16004.6
 rmi_frontend_c0,die_area_um2,16420.9
 rmi_frontend_c0,excepted_endpoints,0
 rmi_frontend_c0,exceptions,2
-rmi_frontend_c0,hold_slack_ns,0.004798
+rmi_frontend_c0,hold_slack_ns,0.002342
 rmi_frontend_c0,period_ns,1
-rmi_frontend_c0,power_mw,15.9085
-rmi_frontend_c0,setup_slack_ns,0.022745
+rmi_frontend_c0,power_mw,15.9794
+rmi_frontend_c0,setup_slack_ns,0.018764
 rmi_frontend_c0,synth_cells,40579
 rmi_frontend_c0,timed_endpoints,32176
-rmi_frontend_c0,wire_length_um,533548
+rmi_frontend_c0,wire_length_um,532244
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
@@ -97,18 +97,18 @@ rmi_slice_c0,bench_cycles,8265
 rmi_slice_c0,bench_peak_llrs_per_cycle,64
 rmi_slice_c0,bench_read_latency_cycles,7
 rmi_slice_c0,bench_sustained_llrs_per_cycle,58.16
-rmi_slice_c0,cell_area_um2,3976.2
+rmi_slice_c0,cell_area_um2,3944.56
 rmi_slice_c0,core_area_um2,12364.5
 rmi_slice_c0,die_area_um2,12610.5
 rmi_slice_c0,excepted_endpoints,0
 rmi_slice_c0,exceptions,2
-rmi_slice_c0,hold_slack_ns,0.005916
+rmi_slice_c0,hold_slack_ns,0.002627
 rmi_slice_c0,period_ns,1
-rmi_slice_c0,power_mw,18.873
-rmi_slice_c0,setup_slack_ns,0.061196
+rmi_slice_c0,power_mw,18.8909
+rmi_slice_c0,setup_slack_ns,0.093904
 rmi_slice_c0,synth_cells,18042
 rmi_slice_c0,timed_endpoints,21654
-rmi_slice_c0,wire_length_um,227002
+rmi_slice_c0,wire_length_um,227019
 rmi_top,bench_activity_from_ns,578
 rmi_top,bench_activity_to_ns,7961
 rmi_top,bench_cycles,8265
@@ -154,15 +154,16 @@ rmi_top_c0,bench_cycles,8265
 rmi_top_c0,bench_peak_llrs_per_cycle,64
 rmi_top_c0,bench_read_latency_cycles,7
 rmi_top_c0,bench_sustained_llrs_per_cycle,58.16
-rmi_top_c0,cell_area_um2,1914.05
+rmi_top_c0,cell_area_um2,1948.65
 rmi_top_c0,core_area_um2,90190.2
 rmi_top_c0,die_area_um2,90845.6
 rmi_top_c0,excepted_endpoints,1530
-rmi_top_c0,exceptions,10
-rmi_top_c0,hold_slack_ns,0.007015
+rmi_top_c0,exceptions,9
+rmi_top_c0,hold_slack_ns,0.003203
 rmi_top_c0,max_delays_ns,1
 rmi_top_c0,period_ns,1
-rmi_top_c0,setup_slack_ns,0.098129
+rmi_top_c0,power_mw,97.4268
+rmi_top_c0,setup_slack_ns,0.071045
 rmi_top_c0,synth_cells,5650
 rmi_top_c0,timed_endpoints,17452
-rmi_top_c0,wire_length_um,437590
+rmi_top_c0,wire_length_um,439815
