@@ -83,7 +83,7 @@ signoff: layout eco layout-c0
 # one revision's levels in order, since the top's run reads its partitions' reports
 signoff-a0 signoff-b0 signoff-c0:
 	@status=0; for level in $(LEVELS); do \
-	  config=$$level$(SIGNOFF_SUFFIX_$(@:signoff-%=%)); start=$$(date +%s); \
+	  config=$${level}$(SIGNOFF_SUFFIX_$(@:signoff-%=%)); start=$$(date +%s); \
 	  $(SIGNOFF) run -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_FLAGS) signoff/$$config.toml > build/signoff-$$config.log 2>&1 || status=1; \
 	  echo "$$config: $$(tail -n 1 build/signoff-$$config.log), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	done; exit $$status
