@@ -846,7 +846,7 @@ Cells by class
 
 Routed cells of each level by class (``make cell-classes``), taps, fillers and
 decaps left out. A0 and B0 are the release 1.0 layouts; C0 is the layout of
-run r015.
+release run r016.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +859,7 @@ run r015.
    * - Logic
      - 10,374 / 10,375 / 12,351
      - 29,986 / 29,990 / 32,898
-     - 2,255 / 2,255 / 3,283
+     - 2,255 / 2,255 / 3,293
    * - Flip-flops
      - 4,983 / 4,983 / 4,983
      - 7,341 / 7,341 / 7,340
@@ -871,34 +871,34 @@ run r015.
    * - Inverters on flip-flop outputs
      - 2,432 / 2,431 / 658
      - 3,701 / 3,697 / 905
-     - 1,950 / 1,950 / 286
+     - 1,950 / 1,950 / 289
    * - Port buffers
      - 724 / 724 / 545
      - 995 / 995 / 2,529
-     - 1,128 / 1,128 / 924
+     - 1,128 / 1,128 / 875
    * - Hold buffers
      - 3,223 / 3,837 / 1,363
      - 4,800 / 5,761 / 3,101
-     - 920 / 920 / 551
+     - 920 / 920 / 616
    * - Clock tree
      - 172 / 172 / 200
      - 505 / 505 / 445
-     - 121 / 121 / 156
+     - 121 / 121 / 105
    * - Design-rule and timing repair buffers
      - 3,675 / 3,679 / 3,579
-     - 10,308 / 10,336 / 11,605
-     - 11,860 / 11,866 / 8,308
+     - 10,308 / 10,336 / 11,618
+     - 11,860 / 11,866 / 8,266
    * - Total
      - 25,592 / 26,210 / 23,688
-     - 57,647 / 58,636 / 58,834
-     - 20,266 / 20,272 / 15,602
+     - 57,647 / 58,636 / 58,847
+     - 20,266 / 20,272 / 15,538
    * - Synthesized
      - 18,121 / 18,121 / 18,042
      - 42,398 / 42,398 / 40,579
      - 6,235 / 6,235 / 5,650
 
-The design places 169,188 cells in C0, against 180,281 in A0 and 183,748 in B0,
-with 34,229 repair buffers against 36,868 in B0.
+The design places 169,137 cells in C0, against 180,281 in A0 and 183,748 in B0,
+with 34,200 repair buffers against 36,868 in B0.
 C0's synthesis turns most inverters on flip-flop outputs into logic that reads
 QN, which shows as more logic cells. Port buffers count their own class only
 while they stay buffers; hold repair that turns one into a delay cell moves it

@@ -417,3 +417,102 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 15,602
      - 1,949
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_slice
+     - SIGNOFF PASS, release
+     - +76.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,592
+     - 4,007
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_frontend
+     - SIGNOFF PASS, release
+     - +27.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 57,647
+     - 7,865
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_top
+     - SIGNOFF PASS, release
+     - +157.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 20,266
+     - 2,346
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_slice B0
+     - SIGNOFF PASS, release
+     - +75.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,210
+     - 4,055
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_frontend B0
+     - SIGNOFF PASS, release
+     - +8.9
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 58,636
+     - 7,937
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_top B0
+     - SIGNOFF PASS, release
+     - +142.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 20,272
+     - 2,346
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_slice C0
+     - SIGNOFF PASS, release
+     - +93.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 23,688
+     - 3,945
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_frontend C0
+     - SIGNOFF PASS, release
+     - +26.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 58,847
+     - 8,132
+   * - `r016 <r016-release-1.1.rst>`_
+     - 758c662
+     - rmi_top C0
+     - SIGNOFF PASS, release
+     - +80.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 15,538
+     - 1,932
