@@ -192,6 +192,38 @@ C0's targets, from the targets check:
 
 The three targets that C0 misses stand in ``signoff/pending`` with the attempts of runs r013 to r015.
 
+Repair buffers by step, net length and fanout (``make repair-breakdown LAYOUT_BUILD=build/c0`` on this run's
+layouts; ``load_slew`` cells come from design-rule repair, ``rebuffer`` cells from setup repair, and the length and
+fanout are those of the net that each drives):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design-rule repair
+     - of them, fanout 1 / 2-4 / 5-16 / over 16
+     - of them, net under 10 / 10-30 / 30-60 / 60-100 / over 100 um
+     - Setup repair
+   * - ``rmi_slice`` (each of four)
+     - 3,509
+     - 959 / 461 / 1,663 / 426
+     - 192 / 1,849 / 1,413 / 55 / 0
+     - 70
+   * - ``rmi_frontend``
+     - 9,227
+     - 3,149 / 1,385 / 3,962 / 731
+     - 725 / 4,076 / 4,148 / 278 / 0
+     - 2,391
+   * - ``rmi_top``
+     - 8,232
+     - 6,357 / 1,571 / 172 / 132
+     - 138 / 2,346 / 5,381 / 360 / 7
+     - 34
+
+Design-rule repair under the 90 ps limit places 31,495 of the design's 34,200 repair buffers. At the top most are
+repeaters: one load each on 30 to 60 um of the channels' wires. In the partitions most drive 5 to 16 loads over 10 to
+60 um, the fanout of weak scan flip-flops (r013), whose sizing up cost more power than the buffers.
+
 Hand-off against sign-off
 -------------------------
 

@@ -486,4 +486,13 @@ path-excerpts-bad:
 	@grep -q 'setup.rpt, path 5 (.*): no slack line$$' $(EXCERPTS_BUILD)/bad/paths.log
 	@echo "path-excerpts-bad: the truncated report was refused"
 
-.PHONY: path-excerpts path-excerpts-bad cell-classes
+# the repair buffers of each routed level of LAYOUT_BUILD by the step that named them (load_slew:
+# design-rule repair, rebuffer: setup repair), the length and the fanout of the net that each drives
+repair-breakdown:
+	@for level in $(CHECK_LEVELS); do \
+	  out=$$(DB=$(LAYOUT_BUILD)/$$level/final.odb $(PNR) -exit scripts/repair_breakdown.tcl 2>&1) \
+	    || { echo "$$out" | grep -E '^FAIL|rror' || echo "repair-breakdown: $$level failed"; exit 1; }; \
+	  echo "$$out" | grep -E '^(repair|  )'; \
+	done
+
+.PHONY: path-excerpts path-excerpts-bad cell-classes repair-breakdown
