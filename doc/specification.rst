@@ -912,8 +912,9 @@ The global routes read some long nets under the 90 ps limit that sign-off's
 extraction of the routed layout reads over it (15 pins of the front end and 23
 of the top in run r014). C0's finishing step therefore extracts the routed
 layout with sign-off's engine and rules, repairs design rules with 10% of the
-limit in hand and, in the partitions, hold with 2 ps, and routes the changed
-nets again; the rounds repeat on each round's own routes until one finds
+limit in hand, in the partitions hold with 2 ps, and in the front end setup
+with 30 ps, since sign-off counts the port budgets from a mean clock arrival
+5.6 ps later than the flow's there, and routes the changed nets again; the rounds repeat on each round's own routes until one finds
 nothing to repair (at most eight). Before each round's routes, the wires of
 every net on an added, resized or moved cell are taken up, since the router
 kept a split net's old wire on the driver's side. The top's scan-output gates
