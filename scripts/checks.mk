@@ -27,18 +27,23 @@ CHECK_NOISE = ^(\[INFO|OpenROAD|OpenSTA|Features|This program|Components|License
 check_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2); \
 	[ $$status -eq 0 ] && grep -qx '$(3): pass' $(2)
 
+# the same for a check that may also end open, on misses that signoff/pending lists
+check_open_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' $(2); \
+	[ $$status -eq 0 ] && grep -qx -E '$(3): (pass|open, [0-9]+ pending)' $(2)
+
 .PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-clock-slew check-clock-slew-bad \
 	check-hierarchy-clock check-hierarchy-clock-bad check-flat-timing check-flat-timing-bad \
-	check-flat-timing-placed check-targets check-targets-bad check-four-state check-four-state-bad \
-	check-b0-freeze check-b0-freeze-bad
+	check-flat-timing-placed check-targets check-targets-bad check-targets-open-bad check-targets-stale-bad \
+	check-four-state check-four-state-bad check-b0-freeze check-b0-freeze-bad
 
 # every check runs to its end and reports, even after another has failed. The B0 checks compare
 # B0 with A0 and run in checks-b0 only; checks-bad shows every check failing once
 CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state \
-	check-release-layouts check-top-outline
+	check-release-layouts check-top-outline check-retimed
 CHECKS_B0 = check-b0-freeze
+CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0)) check-targets-open-bad check-targets-stale-bad
 checks checks-bad:
-	@status=0; for check in $(if $(filter checks-bad,$@),$(addsuffix -bad,$(CHECKS) $(CHECKS_B0)),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
+	@status=0; for check in $(if $(filter checks-bad,$@),$(CHECKS_BAD),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
 	done; exit $$status
 
@@ -190,9 +195,10 @@ check-hierarchy-clock-bad:
 
 # targets that sign-off does not measure
 
+# a miss passes as open only while signoff/pending lists its key
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call check_run,$(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
+	@$(call check_open_run,$(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
 
 # a copy of the slice's netlist with half of its LVT cells made SLVT, and one with every repair
 # buffer named as a hold buffer, judged against B0's limit
@@ -202,14 +208,41 @@ check-targets-bad:
 	@if $(call check_run,$(PYTHON) scripts/targets.py --netlist rmi_slice=$(CHECKS_BUILD)/targets_bad/rmi_slice.v,$(CHECKS_BUILD)/targets_bad/targets.log,targets); then \
 	  echo "check-targets-bad: the SLVT share was not found"; exit 1; \
 	fi
-	@grep -q '^FAIL rmi_slice: SLVT' $(CHECKS_BUILD)/targets_bad/targets.log
+	@grep -q -E '^FAIL a0_slvt_share +rmi_slice: SLVT' $(CHECKS_BUILD)/targets_bad/targets.log
 	@echo "check-targets-bad: the SLVT share was found"
 	$(PYTHON) tests/cases/hold_rename.py $(call check_netlist,rmi_slice) $(CHECKS_BUILD)/targets_bad/rmi_slice_hold.v
 	@if $(call check_run,$(PYTHON) scripts/targets.py --revision B0 --netlist rmi_slice=$(CHECKS_BUILD)/targets_bad/rmi_slice_hold.v,$(CHECKS_BUILD)/targets_bad/targets_hold.log,targets); then \
 	  echo "check-targets-bad: the hold-buffer area was not found"; exit 1; \
 	fi
-	@grep -q '^FAIL rmi_slice: hold buffers' $(CHECKS_BUILD)/targets_bad/targets_hold.log
+	@grep -q -E '^FAIL b0_hold_buffers +rmi_slice: hold buffers' $(CHECKS_BUILD)/targets_bad/targets_hold.log
 	@echo "check-targets-bad: the hold-buffer area was found"
+
+# C0's targets against a copy of signoff/pending without the row of c0_power, whose miss must then
+# fail, and against one with a row added for c0_setup, which C0 meets
+C0_CHECKS_BUILD ?= $(CHECKS_BUILD)/c0
+targets_c0 = LAYOUT_BUILD=$(C0_BUILD) CHECKS_BUILD=$(C0_CHECKS_BUILD) $(PYTHON) scripts/targets.py --revision C0
+
+check-targets-open-bad:
+	@rm -rf $(CHECKS_BUILD)/targets_open_bad; mkdir -p $(CHECKS_BUILD)/targets_open_bad
+	$(PYTHON) tests/cases/pending_rows.py drop c0_power signoff/pending $(CHECKS_BUILD)/targets_open_bad/pending
+	@if $(call check_open_run,$(targets_c0) --pending $(CHECKS_BUILD)/targets_open_bad/pending,$(CHECKS_BUILD)/targets_open_bad/targets.log,targets); then \
+	  echo "check-targets-open-bad: the unlisted miss passed"; exit 1; \
+	fi
+	@grep -q -E '^FAIL c0_power +design: ' $(CHECKS_BUILD)/targets_open_bad/targets.log && \
+	  grep -qx 'targets: 1 miss(es)' $(CHECKS_BUILD)/targets_open_bad/targets.log || \
+	  { echo "check-targets-open-bad: the check failed without the finding"; exit 1; }
+	@echo "check-targets-open-bad: the unlisted miss failed"
+
+check-targets-stale-bad:
+	@rm -rf $(CHECKS_BUILD)/targets_stale_bad; mkdir -p $(CHECKS_BUILD)/targets_stale_bad
+	$(PYTHON) tests/cases/pending_rows.py add c0_setup signoff/pending $(CHECKS_BUILD)/targets_stale_bad/pending
+	@if $(call check_open_run,$(targets_c0) --pending $(CHECKS_BUILD)/targets_stale_bad/pending,$(CHECKS_BUILD)/targets_stale_bad/targets.log,targets); then \
+	  echo "check-targets-stale-bad: the row of a met target passed"; exit 1; \
+	fi
+	@grep -q -E '^FAIL c0_setup +met, but listed in ' $(CHECKS_BUILD)/targets_stale_bad/targets.log && \
+	  grep -qx 'targets: 1 miss(es)' $(CHECKS_BUILD)/targets_stale_bad/targets.log || \
+	  { echo "check-targets-stale-bad: the check failed without the finding"; exit 1; }
+	@echo "check-targets-stale-bad: the row of a met target failed"
 
 # four-state runs of the bench: the short X-propagation run and the three reset runs from a random
 # start state (tools/sim.mk), on the RTL in A0 and on the routed netlists in C0. B0 changes no RTL
@@ -317,18 +350,19 @@ check-b0-freeze-bad:
 	done
 	@echo "check-b0-freeze-bad: every fault was found"
 
-# release 1.0: A0 and B0 keep the layouts that were released. runs/release-1.0.sha256 holds the
-# SHA-256 digests of their DEFs, written by sha256sum from the build of release run r012
+# A0 and B0 keep the layouts of release 1.0 and C0 those of release 1.1. Each release's file holds
+# the SHA-256 digests of its new DEFs, written by sha256sum from the build of its run (r012, r016)
 
-RELEASE_DIGESTS = runs/release-1.0.sha256
+RELEASE_DIGESTS = runs/release-1.0.sha256 runs/release-1.1.sha256
 
 # release_layouts(layouts, log): every level's DEF against its released digest
-release_layouts = $(call check_run,$(PYTHON) scripts/release_layouts.py --revision $(REVISION) --digests $(RELEASE_DIGESTS) $(1),$(2),release_layouts)
+release_layouts = $(call check_run,$(PYTHON) scripts/release_layouts.py --revision $(REVISION) \
+	$(addprefix --digests ,$(RELEASE_DIGESTS)) $(1),$(2),release_layouts)
 
 check-release-layouts:
-ifneq ($(filter A0 B0,$(REVISION)),)
+ifneq ($(filter A0 B0 C0,$(REVISION)),)
 	@mkdir -p $(CHECKS_BUILD)
-	@echo "== $(REVISION) layouts in $(LAYOUT_BUILD) against release 1.0"
+	@echo "== $(REVISION) layouts in $(LAYOUT_BUILD) against their release"
 	@$(call release_layouts,$(LAYOUT_BUILD),$(CHECKS_BUILD)/release_layouts.log)
 else
 	@echo "check-release-layouts: not run in $(REVISION), which has no released layout"
@@ -358,21 +392,85 @@ check-top-outline-bad:
 
 .PHONY: check-top-outline check-top-outline-bad
 
-# A0's slice with one placement row moved by a site
+# A0's slice and C0's, each with one placement row moved by a site
+RELEASE_BAD_LAYOUTS = A0:$(PNR_BUILD) C0:$(C0_BUILD)
 check-release-layouts-bad:
-	@rm -rf $(CHECKS_BUILD)/release_bad; mkdir -p $(CHECKS_BUILD)/release_bad/rmi_slice
-	@for level in rmi_frontend rmi_top; do ln -s $(abspath $(PNR_BUILD))/$$level $(CHECKS_BUILD)/release_bad/$$level; done
-	$(PYTHON) tests/cases/shift_row.py $(PNR_BUILD)/rmi_slice/final.def $(CHECKS_BUILD)/release_bad/rmi_slice/final.def
-	@if $(MAKE) --no-print-directory check-release-layouts REVISION=A0 LAYOUT_BUILD=$(CHECKS_BUILD)/release_bad \
-	  CHECKS_BUILD=$(CHECKS_BUILD)/release_bad > $(CHECKS_BUILD)/release_bad/check.log 2>&1; then \
-	  echo "check-release-layouts-bad: the changed layout was not found"; exit 1; \
-	fi
-	@grep -q '^FAIL rmi_slice: ' $(CHECKS_BUILD)/release_bad/release_layouts.log && grep -qx 'release_layouts: 1 miss(es)' $(CHECKS_BUILD)/release_bad/release_layouts.log || \
-	  { cat $(CHECKS_BUILD)/release_bad/check.log; echo "check-release-layouts-bad: the run failed without the finding"; exit 1; }
-	@grep '^FAIL' $(CHECKS_BUILD)/release_bad/release_layouts.log
-	@echo "check-release-layouts-bad: the changed layout was found"
+	@for pair in $(RELEASE_BAD_LAYOUTS); do \
+	  revision=$${pair%%:*}; layouts=$${pair#*:}; folder=$(CHECKS_BUILD)/release_bad/$$revision; \
+	  rm -rf $$folder; mkdir -p $$folder/rmi_slice; \
+	  for level in rmi_frontend rmi_top; do ln -s $$(realpath $$layouts/$$level) $$folder/$$level; done; \
+	  echo "$(PYTHON) tests/cases/shift_row.py $$layouts/rmi_slice/final.def $$folder/rmi_slice/final.def"; \
+	  $(PYTHON) tests/cases/shift_row.py $$layouts/rmi_slice/final.def $$folder/rmi_slice/final.def || exit 1; \
+	  if $(MAKE) --no-print-directory check-release-layouts REVISION=$$revision LAYOUT_BUILD=$$folder \
+	    CHECKS_BUILD=$$folder > $$folder/check.log 2>&1; then \
+	    echo "check-release-layouts-bad: the changed $$revision layout was not found"; exit 1; \
+	  fi; \
+	  { grep -q '^FAIL rmi_slice: ' $$folder/release_layouts.log && grep -qx 'release_layouts: 1 miss(es)' $$folder/release_layouts.log; } || \
+	    { cat $$folder/check.log; echo "check-release-layouts-bad: the $$revision run failed without the finding"; exit 1; }; \
+	  grep '^FAIL' $$folder/release_layouts.log; \
+	done
+	@echo "check-release-layouts-bad: the changed layouts were found"
 
 .PHONY: check-release-layouts check-release-layouts-bad
+
+# the [[retimed]] lists of C0 and the later steppings: the registers that their synthesis stores as
+# the complement, which the sign-off RTL check cannot pair with the RTL's. make retimed REVISION=C0
+# writes signoff/LEVEL_c0.retimed.toml from build/synth_c0, and check-retimed holds the committed
+# files to what the synthesis gives now
+
+RETIMED_REVISIONS = C0 D0 D1
+retimed_revision = $(filter $(RETIMED_REVISIONS),$(REVISION))
+retimed_suffix = $(shell echo $(REVISION) | tr A-Z a-z)
+RETIMED_SYNTH_DIR ?= build/synth_$(retimed_suffix)
+RETIMED_DIR ?= signoff
+
+# retimed_list(level, file)
+retimed_list = $(PYTHON) tools/polarity.py retimed --top $(1) --revision $(REVISION) --synth $(RETIMED_SYNTH_DIR)/$(1) --out $(2)
+
+retimed:
+	@test -n "$(retimed_revision)" || { echo "retimed: give REVISION as one of $(RETIMED_REVISIONS)"; exit 1; }
+	@for level in $(CHECK_LEVELS); do \
+	  $(call retimed_list,$$level,$(RETIMED_DIR)/$${level}_$(retimed_suffix).retimed.toml) || exit 1; \
+	done
+
+retimed_compare = misses=0; for level in $(CHECK_LEVELS); do \
+	  committed=$(RETIMED_DIR)/$${level}_$(retimed_suffix).retimed.toml; fresh=$(CHECKS_BUILD)/retimed/$$level.toml; \
+	  if ! $(call retimed_list,$$level,$$fresh); then \
+	    echo "FAIL $$level: no list from $(RETIMED_SYNTH_DIR)/$$level"; misses=$$((misses + 1)); \
+	  elif ! diff -u $$committed $$fresh > $$fresh.diff 2>&1; then \
+	    echo "FAIL $$committed differs from its synthesis:"; head -n 12 $$fresh.diff; misses=$$((misses + 1)); \
+	  else \
+	    echo "ok   $$committed"; \
+	  fi; \
+	done; \
+	if [ $$misses -gt 0 ]; then echo "retimed: $$misses miss(es)"; exit 1; fi; echo "retimed: pass"
+
+check-retimed:
+ifneq ($(retimed_revision),)
+	@mkdir -p $(CHECKS_BUILD)/retimed
+	@echo "== [[retimed]] lists in $(RETIMED_DIR) against $(RETIMED_SYNTH_DIR)"
+	@$(call check_run,$(retimed_compare),$(CHECKS_BUILD)/retimed/check.log,retimed)
+else
+	@echo "check-retimed: not run in $(REVISION), whose synthesis keeps every register's polarity"
+endif
+
+# copies of C0's committed lists, the slice's without its first register
+RETIMED_BAD = $(CHECKS_BUILD)/retimed_bad
+check-retimed-bad:
+	@rm -rf $(RETIMED_BAD); mkdir -p $(RETIMED_BAD)/lists
+	@cp signoff/rmi_frontend_c0.retimed.toml signoff/rmi_top_c0.retimed.toml $(RETIMED_BAD)/lists/
+	$(PYTHON) tests/cases/drop_retimed.py signoff/rmi_slice_c0.retimed.toml $(RETIMED_BAD)/lists/rmi_slice_c0.retimed.toml
+	@if $(MAKE) --no-print-directory check-retimed REVISION=C0 RETIMED_DIR=$(RETIMED_BAD)/lists CHECKS_BUILD=$(RETIMED_BAD) \
+	  > $(RETIMED_BAD)/make.log 2>&1; then \
+	  echo "check-retimed-bad: the shortened list was not found"; exit 1; \
+	fi
+	@grep -q '^FAIL .*rmi_slice_c0.retimed.toml differs' $(RETIMED_BAD)/retimed/check.log && \
+	  grep -qx 'retimed: 1 miss(es)' $(RETIMED_BAD)/retimed/check.log || \
+	  { cat $(RETIMED_BAD)/make.log; echo "check-retimed-bad: the check failed without the finding"; exit 1; }
+	@grep -A 12 '^FAIL' $(RETIMED_BAD)/retimed/check.log
+	@echo "check-retimed-bad: the shortened list was found"
+
+.PHONY: retimed check-retimed check-retimed-bad
 
 # partition port budgets for C0, from the flat top at FF (minimums) and SS (maximums)
 

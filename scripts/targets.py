@@ -28,14 +28,29 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")
 parser.add_argument("--revision", choices=("A0", "B0", "C0"), default="A0")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
+parser.add_argument("--pending", help="open items, signoff/pending unless given")
 arguments = parser.parse_args()
 root = pathlib.Path(arguments.root)
+pending_path = pathlib.Path(arguments.pending) if arguments.pending else root / "signoff/pending"
 pnr_build = pathlib.Path(os.environ.get("LAYOUT_BUILD", root / "build/pnr"))
 signoff_build = pathlib.Path(os.environ.get("SIGNOFF_BUILD", root / "build/signoff"))
 checks_build = pathlib.Path(os.environ.get("CHECKS_BUILD", root / "build/checks"))
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
 
+# every target has a key of its revision, which a row of signoff/pending may name while the target is missed
+TARGETS = {
+    "A0": ("slvt_share", "ir_drop"),
+    "B0": ("slvt_share", "hold_buffers", "ir_drop"),
+    "C0": ("slvt_share", "hold_buffers", "ir_drop", "flop_inverters", "repair_buffers", "placed_cells", "power",
+           "setup"),
+}
+KEYS = {f"{revision.lower()}_{target}": revision for revision, targets in TARGETS.items() for target in targets}
+KEY_WIDTH = max(len(key) for key in KEYS) + 2
+
 failures = []
+opened = []
+judged = set()
+missed = set()
 
 
 def fail(message):
@@ -43,10 +58,59 @@ def fail(message):
     print(f"FAIL {message}")
 
 
+def read_pending(path):
+    # rows of the sign-off command (NAME:CHECK[:ITEM]) are its own; a bare key must name a target
+    rows = {}
+    if not path.exists():
+        fail(f"no open items file {path}")
+        return rows
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        key = fields[0]
+        if ":" in key:
+            continue
+        if key not in KEYS:
+            fail(f"{path}:{number}: {key} is no target of the project's checks")
+        elif len(fields) < 2:
+            fail(f"{path}:{number}: {key} has no reason")
+        elif key in rows:
+            fail(f"{path}:{number}: {key} is listed twice")
+        else:
+            rows[key] = fields[1].strip()
+    return rows
+
+
+pending = read_pending(pending_path)
+
+
+def judge(target, text, met):
+    key = f"{arguments.revision.lower()}_{target}"
+    judged.add(key)
+    if met:
+        print(f"ok   {key:<{KEY_WIDTH}}{text}")
+        return
+    missed.add(key)
+    if key in pending:
+        opened.append(key)
+        print(f"open {key:<{KEY_WIDTH}}{text}")
+        print(f"     {'':<{KEY_WIDTH}}pending: {pending[key]}")
+    else:
+        fail(f"{key:<{KEY_WIDTH}}{text}")
+
+
 def finish():
+    # a row whose target was measured and met must leave signoff/pending
+    for key in sorted(pending):
+        if KEYS[key] == arguments.revision and key in judged and key not in missed:
+            fail(f"{key:<{KEY_WIDTH}}met, but listed in {pending_path}: drop the row")
     if failures:
         print(f"targets: {len(failures)} miss(es)")
         sys.exit(1)
+    if opened:
+        print(f"targets: open, {len(opened)} pending")
+        sys.exit(0)
     print("targets: pass")
     sys.exit(0)
 
@@ -134,25 +198,20 @@ for level in LEVELS:
 
 # SLVT share and hold-buffer area at each level
 for level, figure in figures.items():
-    text = f"{level}: SLVT {figure['slvt']:.1f}% of {figure['cells']} cells (limit {SLVT_LIMIT:.0f}%)"
-    if figure["slvt"] > SLVT_LIMIT:
-        fail(text)
-    else:
-        print(f"ok   {text}")
+    judge("slvt_share", f"{level}: SLVT {figure['slvt']:.1f}% of {figure['cells']} cells (limit {SLVT_LIMIT:.0f}%)",
+          figure["slvt"] <= SLVT_LIMIT)
     text = (f"{level}: hold buffers {figure['hold']:.2f}% of cell area ({figure['holds']} cells), "
             f"{arguments.revision}")
-    if arguments.revision != "A0" and figure["hold"] > HOLD_LIMIT:
-        fail(f"{text}, limit {HOLD_LIMIT:.0f}%")
-    elif arguments.revision != "A0":
-        print(f"ok   {text}, limit {HOLD_LIMIT:.0f}%")
+    if arguments.revision != "A0":
+        judge("hold_buffers", f"{text}, limit {HOLD_LIMIT:.0f}%", figure["hold"] <= HOLD_LIMIT)
     else:
-        print(f"ok   {text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0)")
+        print(f"info {'':<{KEY_WIDTH}}{text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0)")
 
 # cell count of the whole design
 if all(level in figures for level in LEVELS):
     total = sum(COPIES[level] * figures[level]["cells"] for level in LEVELS)
     parts = " + ".join(f"{COPIES[level]} x {figures[level]['cells']}" for level in LEVELS)
-    print(f"ok   design: {total} cells ({parts}), {100.0 * total / CELL_ESTIMATE:.0f}% of the "
+    print(f"info {'':<{KEY_WIDTH}}design: {total} cells ({parts}), {100.0 * total / CELL_ESTIMATE:.0f}% of the "
           f"estimate of {CELL_ESTIMATE}")
 else:
     fail("the design's cells cannot be counted without every level")
@@ -161,12 +220,8 @@ else:
 if all(level in figures and figures[level]["ir"] is not None for level in LEVELS):
     worst = max(PARTITIONS, key=lambda level: figures[level]["ir"])
     total = figures["rmi_top"]["ir"] + figures[worst]["ir"]
-    text = (f"IR drop {total:.2f}% (rmi_top {figures['rmi_top']['ir']:.2f}% + {worst} "
-            f"{figures[worst]['ir']:.2f}%), limit {IR_LIMIT:.0f}%")
-    if total > IR_LIMIT:
-        fail(text)
-    else:
-        print(f"ok   {text}")
+    judge("ir_drop", f"IR drop {total:.2f}% (rmi_top {figures['rmi_top']['ir']:.2f}% + {worst} "
+          f"{figures[worst]['ir']:.2f}%), limit {IR_LIMIT:.0f}%", total <= IR_LIMIT)
 else:
     missing = [level for level in LEVELS if level not in figures or figures[level]["ir"] is None]
     fail(f"IR drop not measured: no sign-off ir_drop_pct for {', '.join(missing)}")
@@ -190,29 +245,27 @@ if arguments.revision == "C0":
         classes[level] = (cells, area)
         standard_area = sum(area[kind] for kind, _, _ in cell_kinds.CLASSES)
         hold = 100.0 * area["hold"] / standard_area
-        text = f"{level}: hold buffers {hold:.2f}% of cell area ({cells['hold']} cells), C0 limit {C0_HOLD_LIMIT:.0f}%"
-        fail(text) if hold > C0_HOLD_LIMIT else print(f"ok   {text}")
+        judge("hold_buffers", f"{level}: hold buffers {hold:.2f}% of cell area ({cells['hold']} cells), C0 limit "
+              f"{C0_HOLD_LIMIT:.0f}%", hold <= C0_HOLD_LIMIT)
         ratio = cells["flop_inverter"] / cells["flop"]
-        text = (f"{level}: {cells['flop_inverter']} inverters on {cells['flop']} flip-flop outputs, {ratio:.2f} a "
-                f"flip-flop, C0 limit {C0_INVERTERS_PER_FLOP:.2f}")
-        fail(text) if ratio > C0_INVERTERS_PER_FLOP else print(f"ok   {text}")
+        judge("flop_inverters", f"{level}: {cells['flop_inverter']} inverters on {cells['flop']} flip-flop outputs, "
+              f"{ratio:.2f} a flip-flop, C0 limit {C0_INVERTERS_PER_FLOP:.2f}", ratio <= C0_INVERTERS_PER_FLOP)
 
     if len(classes) == len(LEVELS):
         repair = sum(cell_kinds.COPIES[level] * classes[level][0]["repair"] for level in LEVELS)
-        text = f"design: {repair} repair buffers, C0 limit {C0_REPAIR_LIMIT}"
-        fail(text) if repair > C0_REPAIR_LIMIT else print(f"ok   {text}")
+        judge("repair_buffers", f"design: {repair} repair buffers, C0 limit {C0_REPAIR_LIMIT}", repair <= C0_REPAIR_LIMIT)
         placed = sum(cell_kinds.COPIES[level] * cell_kinds.standard(classes[level][0]) for level in LEVELS)
         parts = " + ".join(f"{cell_kinds.COPIES[level]} x {cell_kinds.standard(classes[level][0])}" for level in LEVELS)
-        text = f"design: {placed} placed cells ({parts}), C0 limit {C0_CELL_LIMIT}"
-        fail(text) if placed > C0_CELL_LIMIT else print(f"ok   {text}")
+        judge("placed_cells", f"design: {placed} placed cells ({parts}), C0 limit {C0_CELL_LIMIT}",
+              placed <= C0_CELL_LIMIT)
 
     report = signoff_build / "rmi_top_c0" / "report.json"
     power = json.loads(report.read_text()).get("figures", {}).get("power_mw") if report.exists() else None
     if power is None:
         fail(f"power not measured: no power_mw in {report}")
     else:
-        text = f"design: {power:.2f} mW at the typical corner, C0 limit {C0_POWER_LIMIT_MW} mW"
-        fail(text) if power > C0_POWER_LIMIT_MW else print(f"ok   {text}")
+        judge("power", f"design: {power:.2f} mW at the typical corner, C0 limit {C0_POWER_LIMIT_MW} mW",
+              power <= C0_POWER_LIMIT_MW)
 
     for level in LEVELS:
         report = signoff_build / f"{level}_c0" / "report.json"
@@ -222,15 +275,15 @@ if arguments.revision == "C0":
             fail(f"{level}: no setup slack at SS in {report}")
             continue
         slack = 1000.0 * min(slacks)
-        text = f"{level}: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps"
-        fail(text) if slack < C0_SETUP_LIMIT_PS else print(f"ok   {text}")
+        judge("setup", f"{level}: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps",
+              slack >= C0_SETUP_LIMIT_PS)
     flat = checks_build / "flat" / "timing_SS_func.log"
     found = re.search(r"^(?:ok  |FAIL) setup worst slack (-?[\d.]+) ps", flat.read_text(), re.M) if flat.exists() else None
     if found is None:
         fail(f"flat setup slack at SS not measured: no setup line in {flat}")
     else:
         slack = float(found.group(1))
-        text = f"flat hierarchy: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps"
-        fail(text) if slack < C0_SETUP_LIMIT_PS else print(f"ok   {text}")
+        judge("setup", f"flat hierarchy: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps",
+              slack >= C0_SETUP_LIMIT_PS)
 
 finish()

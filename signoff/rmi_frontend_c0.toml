@@ -1,4 +1,4 @@
-include = ["signoff/rmi_frontend.limits.toml", "signoff/rmi_frontend_c0.ports.toml"]
+include = ["signoff/rmi_frontend.limits.toml", "signoff/rmi_frontend_c0.ports.toml", "signoff/rmi_frontend_c0.retimed.toml"]
 design = "designs/rmi_frontend.json"
 
 [files]
@@ -54,9 +54,3 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["cmd_arg[12]", "cmd_arg[13]", "cmd_arg[14]", "cmd_arg[15]"]
 reason = "READ takes its word address from cmd_arg[11:0] and START its clear flag from cmd_arg[0]; the upper argument bits are ignored, as the interface specifies"
-
-# C0's synthesis stores the complement of many registers, which the RTL check does not pair, so
-# what they feed rests on its random runs; equivalence proves the layout equal to C0's synthesis
-[[retimed]]
-registers = ["*"]
-reason = "C0 synthesis lets each register store the RTL's value or its complement (tools/polarity.py); the equivalence checker proves the synthesized front end equal to the RTL in two steps, through a build with every register at the RTL's value"

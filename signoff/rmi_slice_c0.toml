@@ -1,4 +1,4 @@
-include = ["signoff/rmi_slice.limits.toml", "signoff/rmi_slice_c0.ports.toml"]
+include = ["signoff/rmi_slice.limits.toml", "signoff/rmi_slice_c0.ports.toml", "signoff/rmi_slice_c0.retimed.toml"]
 design = "designs/rmi_slice.json"
 
 [files]
@@ -55,9 +55,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# C0's synthesis stores the complement of many registers, which the RTL check does not pair, so
-# what they feed rests on its random runs; equivalence proves the layout equal to C0's synthesis
-[[retimed]]
-registers = ["*"]
-reason = "C0 synthesis lets each register store the RTL's value or its complement (tools/polarity.py); the equivalence checker proves the synthesized netlist equal to the RTL"

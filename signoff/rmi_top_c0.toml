@@ -1,4 +1,4 @@
-include = "signoff/rmi_top.limits.toml"
+include = ["signoff/rmi_top.limits.toml", "signoff/rmi_top_c0.retimed.toml"]
 design = "design.json"
 
 [files]
@@ -136,9 +136,3 @@ reason = "the set is held on the pclk side while the request is up, and captured
 scheme = "qualified"
 from = ["u_status_cdc.snapshot"]
 reason = "the snapshot is held on the clk side until the synchronized acknowledge, and copied into the status registers only then"
-
-# C0's synthesis stores the complement of many registers, which the RTL check does not pair, so
-# what they feed rests on its random runs; equivalence proves the layout equal to C0's synthesis
-[[retimed]]
-registers = ["*"]
-reason = "C0 synthesis lets each register store the RTL's value or its complement (tools/polarity.py); the equivalence checker proves the synthesized netlist equal to the RTL"
