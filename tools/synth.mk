@@ -1,7 +1,8 @@
 # synthesis and equivalence of each level, with SYNTH and EQUIV from tools.mk
 SYNTH_LEVELS := rmi_slice rmi_frontend rmi_top
 SYNTH_DIR := build/synth
-SYNTH_REVISION := $(if $(filter %_c0,$(SYNTH_DIR)),C0,A0)
+synth_lower = $(subst C,c,$(subst D,d,$(1)))
+SYNTH_REVISION := $(or $(strip $(foreach revision,C0 D0 D1,$(if $(filter %_$(call synth_lower,$(revision)),$(SYNTH_DIR)),$(revision)))),A0)
 SYNTH_RTL ?= $(wildcard rtl/*.sv)
 SYNTH_SOURCES = $(filter %_pkg.sv,$(SYNTH_RTL)) $(filter-out %_pkg.sv,$(SYNTH_RTL))
 SRAM_LIB := macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64_tt.lib
@@ -30,20 +31,33 @@ $(SYNTH_LEVELS:%=synth-%): synth-%: $(SYNTH_DIR)/%/netlist.v
 synth_run = SYNTH_REVISION=$(SYNTH_REVISION) SYNTH_LIKE=$(3) $(SYNTH) tools/synth.tcl $(1) $(2) $(SYNTH_SOURCES) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; rm -f $(2)/netlist.v; exit 1; }
 
+# the later steppings keep their registers as C0 does
+SYNTH_FREE_POLARITY := $(filter C0 D0 D1,$(SYNTH_REVISION))
 ifeq ($(SYNTH_REVISION),A0)
-else ifeq ($(SYNTH_REVISION),C0)
+else ifneq ($(SYNTH_FREE_POLARITY),)
 ifeq ($(SYNTH_DIR),build/synth)
-$(error C0 is built beside A0: give SYNTH_DIR, as in make synth SYNTH_DIR=build/synth_c0 SYNTH_REVISION=C0)
+$(error $(SYNTH_REVISION) is built beside A0: give SYNTH_DIR, as in make synth SYNTH_DIR=build/synth_c0 SYNTH_REVISION=C0)
 endif
 else
 $(error no synthesis for SYNTH_REVISION=$(SYNTH_REVISION))
 endif
 
-$(SYNTH_DIR)/%/netlist.v: tools/synth.tcl tools/rmi_clock_gate.v constraints/%.sdc $(SYNTH_RTL) $(SRAM_LIB) \
-	$(if $(filter C0,$(SYNTH_REVISION)),tools/polarity.py)
+# D1 is a change on D0's layout, so its synthesis builds the operators and register polarities of
+# D0's where they still fit, in one pass
+SYNTH_D1_LIKE ?= build/synth_d0
+
+$(SYNTH_DIR)/%/netlist.v: tools/synth.tcl tools/rmi_clock_gate.v tools/rmi_revision_cell.v constraints/%.sdc $(SYNTH_RTL) \
+	$(SRAM_LIB) $(if $(SYNTH_FREE_POLARITY),tools/polarity.py) $(if $(filter D1,$(SYNTH_REVISION)),$(SYNTH_D1_LIKE)/%/netlist.v)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-ifeq ($(SYNTH_REVISION),C0)
+ifeq ($(SYNTH_REVISION),D1)
+	$(call synth_run,$*,$(@D),$(abspath $(SYNTH_D1_LIKE)/$*/choices.txt))
+	python3 tools/polarity.py count --top $* $@ > $(@D)/polarity.log || { rm -f $@; exit 1; }
+	python3 tools/polarity.py same --top $* --choices $(@D)/choices.txt --out $(@D)/plain.txt
+	mkdir -p $(@D)/plain
+	$(call synth_run,$*,$(@D)/plain,$(abspath $(@D)/plain.txt))
+	@cat $(@D)/polarity.log
+else ifneq ($(SYNTH_FREE_POLARITY),)
 	mkdir -p $(@D)/first
 	$(call synth_run,$*,$(@D)/first)
 	python3 tools/polarity.py choose --top $* --netlist $(@D)/first/netlist.v --choices $(@D)/first/choices.txt \
@@ -101,8 +115,8 @@ endef
 # registers have the same names: the proof straight from the RTL finds no relation between the
 # registers of the front end once many of them store their complement
 $(SYNTH_LEVELS:%=equiv-%): equiv-%: $(if $(EQUIV_NETLIST),$(EQUIV_NETLIST),$(SYNTH_DIR)/%/netlist.v) tools/eqcheck/job.yaml.in \
-	tools/eqcheck/drop_ports.py $(SYNTH_RTL) $(if $(filter C0,$(SYNTH_REVISION)),tools/eqcheck/pair.yaml.in)
-ifeq ($(SYNTH_REVISION),C0)
+	tools/eqcheck/drop_ports.py $(SYNTH_RTL) $(if $(SYNTH_FREE_POLARITY),tools/eqcheck/pair.yaml.in)
+ifneq ($(SYNTH_FREE_POLARITY),)
 	$(call equiv_rtl,$*,$(SYNTH_DIR)/$*/plain,$(SYNTH_DIR)/$*/plain/netlist.v)
 	rm -rf $(SYNTH_DIR)/$*/equiv
 	mkdir -p $(SYNTH_DIR)/$*/equiv
