@@ -55,6 +55,11 @@ module rmi_apb_regs
   localparam logic [11:0] ID               = 12'h038;
 
   localparam logic [31:0]      ID_VALUE          = 32'h524D_4901;
+`ifdef RMI_REVISION_D1
+  localparam logic [7:0]       REVISION_VALUE    = 8'h02;
+`else
+  localparam logic [7:0]       REVISION_VALUE    = 8'h01;
+`endif
   localparam logic [LLR_W-1:0] FILLER_VALUE_INIT = 8'h7F;
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] current, input logic [31:0] data, input logic [3:0] strobe);
@@ -74,6 +79,16 @@ module rmi_apb_regs
   logic        access;
   logic        write_enable;
   logic [31:0] write_value;
+
+  // revision field of ID: from D0 on each bit comes from a cell that metal alone can turn
+  logic [7:0] revision;
+`ifdef RMI_REVISION_CELLS
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    rmi_revision_cell #(.VALUE(REVISION_VALUE[bit_index])) u_cell (.value(revision[bit_index]));
+  end
+`else
+  assign revision = REVISION_VALUE;
+`endif
 
   // decode
   always_comb begin
@@ -140,7 +155,7 @@ module rmi_apb_regs
         read_value = status_sat_events;
       end
       ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_VALUE[31:8], revision};
       end
       default: begin
         mapped = 1'b0;

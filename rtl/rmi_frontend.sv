@@ -511,9 +511,21 @@ module rmi_frontend (
     end
   end
 
+  // from D1 on a stored -128 reads as -127, since the decoder takes sign and magnitude
+  logic [511:0] read_data;
+`ifdef RMI_REVISION_D1
+  always_comb begin
+    for (int lane = 0; lane < 64; lane++) begin
+      read_data[lane*8 +: 8] = (rdx_data[lane*8 +: 8] == 8'h80) ? 8'h81 : rdx_data[lane*8 +: 8];
+    end
+  end
+`else
+  assign read_data = rdx_data;
+`endif
+
   always_ff @(posedge clk) begin
     res_tag <= rdx_tag;
-    res_data <= rdx_data;
+    res_data <= read_data;
   end
 
   // status
