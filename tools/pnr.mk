@@ -22,11 +22,12 @@ PNR_REVISION ?=
 PNR_SDC_DIR ?= constraints
 PNR_SDC_INPUTS ?= $(PNR_SDC_DIR)/$(1).sdc
 
-# a stepping's settings of the layout tool's own, which the floorplan applies and the database keeps
-PNR_HOOK = $(wildcard tools/pnr_$(PNR_REVISION).tcl)
+# a stepping's settings of the layout tool's own, which the floorplan applies and the database keeps.
+# A stepping that builds on another names both, the earlier first
+PNR_HOOK = $(wildcard $(PNR_REVISION:%=tools/pnr_%.tcl))
 
 pnr_env = DESIGN=$(1) BUILD_DIR=$(PNR_BUILD)/$(1) NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=$(PNR_SDC_DIR)/$(1).sdc \
-	$(if $(PNR_REVISION),FLOW_REVISION=$(PNR_REVISION)) $(if $(PNR_HOOK),FLOW_HOOK=$(PNR_HOOK))
+	$(if $(PNR_REVISION),FLOW_REVISION="$(PNR_REVISION)") $(if $(PNR_HOOK),FLOW_HOOK="$(PNR_HOOK)")
 pnr_run = $(call pnr_env,$(1)) $(PNR_STAGE_ENV_$(3)) $(PNR) -exit flow/$(2).tcl > $(PNR_BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -30 $(PNR_BUILD)/$(1)/$(3).log; rm -f $(PNR_BUILD)/$(1)/$(3).odb; exit 1; }
 
@@ -40,7 +41,7 @@ pnr_section = awk -v want="$(subst _, ,$(2))" -v on=$(3) 'BEGIN { count = split(
 	($$0 in label) { on = ($$0 == "\# " want) } on' flow/$(1).tcl
 pnr_checksum = { cat flow/$(2).tcl flow/common.tcl $(PNR_HOOK) $(if $(4),$(PNR_BUILD)/$(1)/$(4).sum) $(5); \
 	$(call pnr_section,$(1),$(3),$(if $(4),0,1)); \
-	$(if $(PNR_REVISION),$(call pnr_section,$(PNR_REVISION)/$(1),$(3),$(if $(4),0,1));) } | sha256sum
+	$(foreach revision,$(PNR_REVISION),$(call pnr_section,$(revision)/$(1),$(3),$(if $(4),0,1));) } | sha256sum
 pnr_stamp = $(call pnr_checksum,$(1),$(2),$(3),$(4),$(5)) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # one stage: $(1) level, $(2) stage, $(3) script, $(4) label of its settings, $(5) stage before,
@@ -64,7 +65,7 @@ $(call pnr_stage,$(1),5_scan,scan_swap,scan,4_power)
 $(call pnr_stage,$(1),6_place,place,placement,5_scan)
 $(call pnr_stage,$(1),7_stitch,scan_stitch,scan,6_place)
 $(call pnr_stage,$(1),8_placed,repair,repair,7_stitch)
-$(call pnr_stage,$(1),9_cts,cts,clock_tree,8_placed,flow/top_plan.tcl)
+$(call pnr_stage,$(1),9_cts,cts,clock_tree,8_placed,flow/top_plan.tcl flow/spares.tcl)
 $(call pnr_stage,$(1),10_grt,global_route,global_route,9_cts)
 $(call pnr_stage,$(1),11_route,route,detailed_route,10_grt)
 $(call pnr_stage,$(1),12_final,final,finishing,11_route)
