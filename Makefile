@@ -14,6 +14,13 @@ C0_SYNTH = build/synth_c0
 C0_VARIABLES = PNR_BUILD=$(C0_BUILD) PNR_REVISION=c0 PNR_SDC_DIR=constraints/c0 SYNTH_DIR=$(C0_SYNTH) SYNTH_REVISION=C0 \
 	'PNR_SDC_INPUTS=$$(wildcard constraints/c0/$$(1)*.sdc) eco/constraints/$$(1).sdc constraints/$$(1).sdc'
 
+# D0, the next full-layer stepping, is laid out with C0's flow, constraints and settings, with those
+# of flow/d0/ over them, in folders of its own: it adds spare cells and the revision cells of ID
+D0_BUILD = build/d0
+D0_SYNTH = build/synth_d0
+D0_VARIABLES = PNR_BUILD=$(D0_BUILD) 'PNR_REVISION=c0 d0' PNR_SDC_DIR=constraints/c0 SYNTH_DIR=$(D0_SYNTH) SYNTH_REVISION=D0 \
+	'PNR_SDC_INPUTS=$$(wildcard constraints/c0/$$(1)*.sdc) eco/constraints/$$(1).sdc constraints/$$(1).sdc'
+
 include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -23,6 +30,7 @@ include tools/sim.mk
 include tools/logcheck.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/spares.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
@@ -55,6 +63,13 @@ synth-c0 place-c0 layout-c0:
 $(foreach level,$(PNR_LEVELS),place-c0-$(level) final-c0-$(level) views-c0-$(level)):
 	@$(MAKE) --no-print-directory $(subst -c0,,$@) $(C0_VARIABLES)
 
+.PHONY: synth-d0 place-d0 layout-d0
+synth-d0 place-d0 layout-d0:
+	@$(MAKE) --no-print-directory $(@:-d0=) $(D0_VARIABLES)
+
+$(foreach level,$(PNR_LEVELS),place-d0-$(level) cts-d0-$(level) route-d0-$(level) final-d0-$(level) views-d0-$(level)):
+	@$(MAKE) --no-print-directory $(subst -d0,,$@) $(D0_VARIABLES)
+
 checks-c0:
 	@$(MAKE) --no-print-directory checks LAYOUT_BUILD=$(C0_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/c0 REVISION=C0 \
 	  SYNTH_DIR=$(C0_SYNTH)
@@ -62,9 +77,10 @@ checks-c0:
 # every level to GDS in A0, B0 and C0, the sign-off command on each level of each revision,
 # partitions first, and beside them the project's own checks on each revision, which read the
 # flow's parasitics when sign-off's are not yet there; the targets check reads sign-off's reports
-# and runs last. The three revisions run side by side, each with SIGNOFF_CORES threads, and every
-# run is judged even when one fails. RELEASE=1 applies the release bars and RECORD=1 writes the
-# figures to runs/signoff.csv
+# and runs last, and passes open on the misses that signoff/pending lists, as sign-off does. The
+# revisions run side by side, each with SIGNOFF_CORES_EACH threads, and every run is judged even
+# when one fails. RELEASE=1 applies the release bars and RECORD=1 writes the figures to
+# runs/signoff.csv
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_CORES_EACH ?= 4
 SIGNOFF_SUFFIX_a0 =

@@ -7,12 +7,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 source $flow_dir/$design.tcl
 if {[info exists ::env(FLOW_REVISION)]} {
-  source $flow_dir/$::env(FLOW_REVISION)/$design.tcl
+  foreach revision $::env(FLOW_REVISION) {
+    source $flow_dir/$revision/$design.tcl
+  }
 }
 
 # settings of the layout tool's own for the stepping, beside its commands
 if {[info exists ::env(FLOW_HOOK)]} {
-  source $::env(FLOW_HOOK)
+  foreach hook $::env(FLOW_HOOK) {
+    source $hook
+  }
 }
 set_thread_count $threads
 

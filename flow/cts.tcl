@@ -3,6 +3,9 @@ read_db $build/8_placed.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+if {[info exists spare_pitch]} {
+  source $flow_dir/spares.tcl
+}
 file mkdir $build/reports
 
 set db [ord::get_db]

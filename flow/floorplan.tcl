@@ -13,9 +13,18 @@ if {[info commands layout_tool_settings] ne ""} {
   layout_tool_settings
 }
 
-# cell area after the scan swap
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# the revision cells of ID stay as synthesized, both cells of each pair, so that a metal change
+# can turn any bit; repair would otherwise share or drop the tie cells
+foreach inst [$block getInsts] {
+  if {[string match *.u_cell.tie_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# cell area after the scan swap
 set cell_area 0.0
 set scan_growth 0.0
 set macro_insts {}

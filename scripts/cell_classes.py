@@ -9,7 +9,8 @@ from cell_kinds import (BLOCKS, CLASSES, LEVELS, PARTITIONS, count, def_componen
 # each revision's layouts and the synthesis that it was laid out from
 REVISIONS = (("A0", "PNR_BUILD", "build/pnr", "SYNTH_DIR", "build/synth"),
              ("B0", "ECO_BUILD", "build/eco", "SYNTH_DIR", "build/synth"),
-             ("C0", "C0_BUILD", "build/c0", "C0_SYNTH_DIR", "build/synth_c0"))
+             ("C0", "C0_BUILD", "build/c0", "C0_SYNTH_DIR", "build/synth_c0"),
+             ("D0", "D0_BUILD", "build/d0", "D0_SYNTH_DIR", "build/synth_d0"))
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")

@@ -16,6 +16,7 @@ CLASSES = (
     ("hold", "Hold buffers", "hold buffers"),
     ("clock", "Clock tree", "clock-tree buffers"),
     ("repair", "Design-rule and timing repair buffers", "repair buffers"),
+    ("spare", "Spare cells", "spare cells"),
 )
 BLOCKS = (
     ("memory", "Memories"),
@@ -32,6 +33,7 @@ TAP = re.compile(r"^TAPCELL")
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 # names of the cells that the layout flow inserts
+SPARE = re.compile(r"^spare_")
 HOLD = re.compile(r"^hold\d+$")
 # the port buffers, and at the C0 top those of the scan outputs behind their test-mode gates
 PORT = re.compile(r"^((input|output)\d+|scan_out_buffer_\d+)$")
@@ -48,11 +50,15 @@ def fail(message):
     sys.exit(f"cell classes: {message}")
 
 
-def read_sizes(path):
+def read_outlines(path):
     if not path.is_file():
         fail(f"missing LEF {path}")
-    return {name: float(width) * float(height) for name, width, height in
+    return {name: (float(width), float(height)) for name, width, height in
             re.findall(r"^MACRO (\S+)\s.*?^\s+SIZE ([\d.]+) BY ([\d.]+) ;", path.read_text(), re.M | re.S)}
+
+
+def read_sizes(path):
+    return {name: width * height for name, (width, height) in read_outlines(path).items()}
 
 
 
@@ -78,7 +84,11 @@ def read_netlist(path, level):
     return instances
 
 
+# spare cells go by name ahead of any master, since a spare flip-flop or gate is no part of the
+# design's function until a metal change takes it up
 def classify(master, name, flop_outputs, pins):
+    if SPARE.match(name):
+        return "spare"
     if master == SRAM:
         return "memory"
     if master in PARTITIONS:

@@ -196,11 +196,15 @@ foreach index $inputs {
     [expr {$inverted ? "inverted" : "not inverted"}]]
 }
 
-# every scan flop on a chain, every block chain used
+# every scan flop on a chain, every block chain used; spare flops stand outside the chains, with
+# their scan pins tied low
 set scan_flops 0
+set spare_flops 0
 set missing {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
       lappend missing [$inst getName]
@@ -218,7 +222,7 @@ foreach inst [$block getInsts] {
 if {[llength $missing] > 0} {
   fail "[llength $missing] of $scan_flops scan flops are on no chain, such as [lrange $missing 0 2]"
 } else {
-  pass "$scan_flops own scan flops on [dict size $chains] chains"
+  pass "$scan_flops own scan flops on [dict size $chains] chains[expr {$spare_flops ? ", $spare_flops spare flops outside them" : ""}]"
 }
 if {[llength $failures] > 0} {
   finish

@@ -6,7 +6,9 @@ import sys
 
 kind, source, target = sys.argv[1:4]
 text = open(source).read()
-flops = list(re.finditer(r"^ SDFHx\d_ASAP7_75t_S?L (\S+) +\((.*?)\);", text, re.M | re.S))
+# spare flops lie outside the chains, where a fault changes nothing
+flops = [flop for flop in re.finditer(r"^ SDFHx\d_ASAP7_75t_S?L (\S+) +\((.*?)\);", text, re.M | re.S)
+         if not flop.group(1).startswith("spare_")]
 if len(flops) < 100:
     sys.exit(f"scan_fault: only {len(flops)} scan flops in {source}")
 
