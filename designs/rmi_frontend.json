@@ -58,7 +58,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

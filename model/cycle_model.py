@@ -16,6 +16,13 @@ WRITE_LATENCY = 5
 SUSTAINED_FLOOR = 56.0
 PEAK_FLOOR = 64.0
 
+REVISIONS = ("A0", "B0", "C0", "D0", "D1")
+ID_BASE = 0x524D_4900
+LLR_MIN = -128
+
+# from D1 on, the decoder behind the buffer takes sign and a 7-bit magnitude
+SIGN_MAGNITUDE = {"D1"}
+
 SWIZZLES = {
     "gray": lambda row: (row & 7) ^ ((row & 7) >> 1),
     "plain": lambda row: row & 7,
@@ -43,6 +50,16 @@ def read_failures(swz):
         if len(banks) != 8:
             failing += 1
     return failing
+
+
+def id_value(revision):
+    return ID_BASE | (2 if revision in SIGN_MAGNITUDE else 1)
+
+
+def read_llr(stored, revision):
+    if revision in SIGN_MAGNITUDE and stored == LLR_MIN:
+        return LLR_MIN + 1
+    return stored
 
 
 class Block:
@@ -349,6 +366,8 @@ def main():
     parser.add_argument("-a", "--arbiter", choices=["cycle", "conflict"], default="cycle",
                         help="when the arbiter's first priority moves on")
     parser.add_argument("-r", "--reads", type=int, default=0, help="READs issued after each block before the next START")
+    parser.add_argument("--revision", choices=REVISIONS, default="A0",
+                        help="revision whose READ values and ID are given")
     args = parser.parse_args()
     if args.stages < 2:
         parser.error("the port and the packer take at least two registers")
@@ -366,6 +385,12 @@ def main():
         print(f"  {name:6s} {count:5d}{mark}")
         if name == args.swizzle and count:
             failed.append(f"swizzle {name}: {count} READ addresses collide")
+
+    print()
+    print("READ of a stored -128, and ID, by revision")
+    for name in REVISIONS:
+        mark = "  <- chosen" if name == args.revision else ""
+        print(f"  {name:3s} {read_llr(LLR_MIN, name):5d}  0x{id_value(name):08X}{mark}")
 
     print()
     print("throughput, LLRs per cycle")
@@ -413,7 +438,8 @@ def main():
         print(f"FAIL {message}")
     if failed:
         return 1
-    print(f"PASS swizzle {args.swizzle}, sustained {chosen[0]:.2f} and peak {chosen[1]:.2f} at depth {depth}")
+    print(f"PASS swizzle {args.swizzle}, revision {args.revision} (-128 reads {read_llr(LLR_MIN, args.revision)}, "
+          f"ID 0x{id_value(args.revision):08X}), sustained {chosen[0]:.2f} and peak {chosen[1]:.2f} at depth {depth}")
     return 0
 
 

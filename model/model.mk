@@ -8,6 +8,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 PYTHON        ?= python3
+MODEL_REVISION ?= A0
 
 PROTOCOL_RULES := HOLD_OPERANDS FLUSH_CARRIED DRAIN_BEFORE_COMMAND PENDING_SET ORDERED_START CORE_HOLDS_AFTER_CUT
 BANK_RULES     := FIRST_FORWARD SECOND_FORWARD NEWEST_FIRST CLEAR_BEFORE_LANES WRITTEN_WITH_READ WHOLE_WORD WAIT_FOR_DRAIN
@@ -41,4 +42,4 @@ model-protocol model-bank: model-%:
 	done
 
 cycle-model:
-	$(PYTHON) model/cycle_model.py
+	$(PYTHON) model/cycle_model.py --revision $(MODEL_REVISION)

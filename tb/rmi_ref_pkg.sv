@@ -25,6 +25,16 @@ package rmi_ref_pkg;
     return value;
   endfunction
 
+  // from D1 on the decoder behind the buffer takes sign and magnitude, so a
+  // stored -128 reads as -127. Storage and combining keep the full range.
+  function automatic int read_llr(int value);
+`ifdef RMI_REVISION_D1
+    if (value == -128)
+      return -127;
+`endif
+    return value;
+  endfunction
+
   function automatic code_set_t make_set(int e, int qm, int k0, int ncb, int fstart, int flen, int fvalue);
     code_set_t s;
     s.e      = e[19:0];
@@ -281,8 +291,12 @@ package rmi_ref_pkg;
       for (int lane = 0; lane < READ_LLRS; lane++) begin
         int p = (r.word * 8 + lane) % POSITIONS;
         if (r.written[lane / 8] && base_epoch[p] < r.epoch) begin
-          lo[p] = int'($signed(data[8*lane +: 8]));
-          hi[p] = lo[p];
+          int value = int'($signed(data[8*lane +: 8]));
+          // in D1 a READ of -127 leaves both -128 and -127 open
+          if (value != read_llr(-128) || lo[p] > value)
+            lo[p] = value;
+          if (hi[p] > value)
+            hi[p] = value;
         end
       end
     endfunction

@@ -19,7 +19,11 @@ module rmi_tb;
   localparam logic [11:0] REG_CONFLICTS = 12'h030;
   localparam logic [11:0] REG_SATS      = 12'h034;
   localparam logic [11:0] REG_ID        = 12'h038;
+`ifdef RMI_REVISION_D1
+  localparam logic [31:0] ID_VALUE      = 32'h524D_4902;
+`else
   localparam logic [31:0] ID_VALUE      = 32'h524D_4901;
+`endif
 
   localparam logic [1:0] OP_START = 2'd1;
   localparam logic [1:0] OP_READ  = 2'd2;
@@ -490,12 +494,13 @@ module rmi_tb;
         fail($sformatf("READ w %0d: res_tag %0d, expected %0d", record.word, tag, record.tag));
       for (int lane = 0; lane < READ_LLRS; lane++) begin
         int value = int'($signed(data[8*lane +: 8]));
-        if (value < record.lo[lane] || value > record.hi[lane]) begin
+        int low = read_llr(record.lo[lane]);
+        int high = read_llr(record.hi[lane]);
+        if (value < low || value > high) begin
           bad++;
           if (bad <= 4)
             fail($sformatf("READ w %0d lane %0d (position %0d): got %0d, expected %0d..%0d",
-                           record.word, lane, (record.word * 8 + lane) % POSITIONS, value,
-                           record.lo[lane], record.hi[lane]));
+                           record.word, lane, (record.word * 8 + lane) % POSITIONS, value, low, high));
         end
       end
       reads_checked++;
@@ -946,7 +951,7 @@ module rmi_tb;
         bit match = set_legal(candidates[i]) == ready_seen;
         foreach (raw_data[r])
           for (int lane = 0; lane < 64; lane++)
-            if (int'($signed(raw_data[r][8*lane +: 8])) != pattern_at(candidates[i], (raw_words[r] * 8 + lane) % POSITIONS))
+            if (int'($signed(raw_data[r][8*lane +: 8])) != read_llr(pattern_at(candidates[i], (raw_words[r] * 8 + lane) % POSITIONS)))
               match = 0;
         if (match && found < 0)
           found = i;
@@ -1058,6 +1063,7 @@ module rmi_tb;
       "reset_apb":  begin watchdog_ns = 400000.0; bench.test_reset_apb(); end
       "reset_both": begin watchdog_ns = 200000.0; bench.test_reset_both(); end
       "random":     begin watchdog_ns = 400000.0; bench.test_random(); end
+      "extremes":   begin watchdog_ns = 100000.0; bench.test_extremes(); end
       "xprop":      begin watchdog_ns = 50000.0; bench.test_xprop(); end
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase

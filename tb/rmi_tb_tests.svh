@@ -1691,6 +1691,140 @@
       note($sformatf("%0d random blocks", blocks));
     endtask
 
+    // stored values that the extremes test expects, by position; a position
+    // missing here holds the active set's clear pattern
+    int extreme_values[int];
+
+    // each position of a word takes one of eight kinds, which move on by one
+    // lane from word to word, so every READ lane meets every kind
+    function int extreme_kind(int p);
+      return (p % 8 + p / 8) % 8;
+    endfunction
+
+    // repeats: the kind's LLR in its first repeats and 0 after them, one sign
+    // per kind, so that every order of combining gives one value
+    function int repeat_extreme_llr(int kind, int index);
+      int llrs[8] = '{-100, -16, -127, -63, 127, -65, -1, -20};
+      int counts[8] = '{8, 8, 1, 2, 8, 2, 8, 8};
+      return (index < counts[kind]) ? llrs[kind] : 0;
+    endfunction
+
+    function int harq_extreme_llr(int kind, int transmission);
+      int first[8] = '{-100, -64, -100, 100, -128, -128, 50, -127};
+      int second[8] = '{-100, -64, -27, -128, 0, -1, 60, -1};
+      return (transmission == 0) ? first[kind] : second[kind];
+    endfunction
+
+    // stage 0 repeats, 1 filler, 2 and 3 the two HARQ transmissions
+    function int extreme_llr(int stage, int p, int index);
+      case (stage)
+        0:       return repeat_extreme_llr(extreme_kind(p), index);
+        1:       return int'($signed(8'(p * 29 + 3)));
+        default: return harq_extreme_llr(extreme_kind(p), stage - 2);
+      endcase
+    endfunction
+
+    // the open block's beats, one a cycle, with the stored values and the
+    // saturating additions that they leave
+    task extreme_stream(code_set_t s, int stage, output int sats);
+      int repeats[int];
+      bit taken;
+      sats = 0;
+      for (int b = 0; b < beats_of(s); b++) begin
+        logic [511:0] data;
+        data = make_beat(LLR_FULL);
+        for (int lane = 0; lane < llrs_in_beat(s, b); lane++) begin
+          int p = position_of(s, 64 * b + lane);
+          int index = repeats.exists(p) ? repeats[p] : 0;
+          int llr = extreme_llr(stage, p, index);
+          int sum = (extreme_values.exists(p) ? extreme_values[p] : pattern_at(s, p)) + llr;
+          if (sum < -128 || sum > 127)
+            sats++;
+          extreme_values[p] = sat8(sum);
+          repeats[p] = index + 1;
+          data[8*lane +: 8] = 8'(llr);
+        end
+        beat(data, taken);
+        if (!taken) begin
+          fail($sformatf("extremes beat %0d not accepted", b));
+          break;
+        end
+      end
+      beat_idle();
+    endtask
+
+    // READs back to back, each lane held to one stored value
+    task extreme_reads(code_set_t s, string name, int words[$]);
+      int lowest = 0;
+      foreach (words[i]) begin
+        read(words[i]);
+        for (int lane = 0; lane < READ_LLRS; lane++) begin
+          int p = (words[i] * 8 + lane) % POSITIONS;
+          int value = extreme_values.exists(p) ? extreme_values[p] : pattern_at(s, p);
+          expect_exact(lane, value);
+          if (value == -128)
+            lowest++;
+        end
+      end
+      command_idle();
+      wait_reads();
+      note($sformatf("%s: %0d READs, %0d lanes hold -128 and read %0d, %0d errors so far",
+                     name, words.size(), lowest, read_llr(-128), errors));
+    endtask
+
+    task expect_sat_events(int sats);
+      snapshot_wait();
+      apb_expect(REG_SATS, 32'(sats));
+    endtask
+
+    // -128 reached by saturating repeats, by a filler value of 0x80 and by
+    // HARQ combining, each read back in every lane, and the ID register
+    task test_extremes();
+      code_set_t repeats = make_set(512, 1, 0, 64, 0, 0, 0);
+      code_set_t filler = make_set(354, 2, 30, 400, 100, 46, 8'h80);
+      code_set_t first = make_set(512, 4, 0, 512, 0, 0, 0);
+      code_set_t second = make_set(512, 4, 200, 512, 0, 0, 0);
+      int sats;
+
+      power_up(0);
+      apb_expect(REG_ID, ID_VALUE);
+      note($sformatf("ID 0x%08h", ID_VALUE));
+
+      // eight repeats of every position, back to back
+      commit(repeats);
+      start_block(1);
+      command_idle();
+      extreme_values.delete();
+      extreme_stream(repeats, 0, sats);
+      extreme_reads(repeats, "saturating repeats", '{0, 1, 2, 3, 4, 5, 6, 7, 4095});
+      expect_sat_events(sats);
+
+      // filler of 0x80 before and after the block's beats
+      commit(filler);
+      start_block(1);
+      extreme_values.delete();
+      extreme_reads(filler, "filler before beats", '{8, 12, 16, 17});
+      extreme_stream(filler, 1, sats);
+      extreme_reads(filler, "filler after beats", '{0, 8, 12, 13, 16, 24, 32, 40, 48, 4095});
+      expect_sat_events(sats);
+
+      // second transmission at another k0, combined without clear
+      commit(first);
+      start_block(1);
+      command_idle();
+      extreme_values.delete();
+      extreme_stream(first, 2, sats);
+      extreme_reads(first, "HARQ first transmission", '{0, 8, 16, 24, 32, 40, 48, 56, 3});
+      expect_sat_events(sats);
+      commit(second);
+      start_block(0);
+      command_idle();
+      extreme_stream(second, 3, sats);
+      extreme_reads(second, "HARQ second transmission", '{0, 8, 16, 24, 32, 40, 48, 56, 3, 4093});
+      expect_sat_events(sats);
+      note($sformatf("HARQ: %0d saturating additions", sats));
+    endtask
+
     // short run for the four-state check of control outputs after reset
     task test_xprop();
       code_set_t s;
