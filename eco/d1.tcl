@@ -1,0 +1,599 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join $root eco d1_settings.tcl]
+read_db $::env(START_DB)
+file mkdir $build/reports
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set patch $::env(ECO_PATCH_DIR)
+set survey [expr {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "survey"}]
+
+# a table with a header line, as a list of dicts; a short line or a missing file stops the run
+proc read_table {path} {
+  if {![file exists $path]} {
+    error "missing $path"
+  }
+  set channel [open $path]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set header [split [lindex $lines 0] "\t"]
+  set rows {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    if {[llength $fields] != [llength $header]} {
+      error "$path:$number: [llength $fields] fields, the header has [llength $header]"
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+proc must_find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name in [$::block getName]"
+  }
+  return $inst
+}
+
+proc must_find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc micron {value} {
+  format %.2f [expr {double($value) / $::units}]
+}
+
+proc net_name {net} {
+  expr {$net eq "NULL" ? "-" : [$net getName]}
+}
+
+# free spare gates by master, as {inst x y}, found by name and place
+proc free_spares {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp $::spare_pattern [$inst getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        if {$net eq "NULL" || ![regexp $::spare_tie_pattern [$net getName]]} {
+          set free 0
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set box [$inst getBBox]
+      dict lappend found [[$inst getMaster] getName] [list $inst [$box xCenter] [$box yCenter]]
+    }
+  }
+  return $found
+}
+
+# the revision bit's tie cells, by side, and the side whose output has readers
+proc revision_pair {wrapper} {
+  set pair {}
+  foreach side {high low} {
+    dict set pair $side [must_find_inst $wrapper.tie_$side]
+  }
+  set driving {}
+  foreach side {high low} {
+    set net [[output_of [dict get $pair $side]] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend driving $side
+    }
+  }
+  if {[llength $driving] != 1} {
+    error "$wrapper has [llength $driving] driving tie cells, not one"
+  }
+  dict set pair driving [lindex $driving 0]
+  return $pair
+}
+
+# ID's revision field as the tie cells drive it
+proc revision_value {rows} {
+  set value 0
+  foreach row $rows {
+    if {![regexp {\[(\d+)\]\.u_cell$} [dict get $row cell] - bit]} {
+      error "no bit number in [dict get $row cell]"
+    }
+    if {[dict get [revision_pair [dict get $row cell]] driving] eq "high"} {
+      set value [expr {$value | (1 << $bit)}]
+    }
+  }
+  return $value
+}
+
+set ports [read_table $patch/patch_ports.tsv]
+set revisions [read_table $patch/revision.tsv]
+
+# the changed registers' pins and places
+set loads [dict create]
+foreach row $ports {
+  if {[dict get $row direction] ne "output"} {
+    continue
+  }
+  if {[dict get $row kind] ne "register"} {
+    error "patch output [dict get $row port] is a [dict get $row kind], not a register input"
+  }
+  set iterm [must_find_iterm [must_find_inst [dict get $row name]] [dict get $row pin]]
+  dict set loads [dict get $row port] $iterm
+}
+
+# survey
+# every leaf is taken where it lies nearest the registers that read it: a register's own output
+# net, or a port's net behind its port and hold buffers, with the inversions on the way
+proc port_taps {port_name} {
+  set port [$::block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no net on port $port_name"
+  }
+  set taps {}
+  set queue [list [list [$port getNet] 1]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net sense
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [output_of $inst]
+      if {[regexp $::tap_buffers $master] && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] $sense]
+      } elseif {[regexp $::tap_inverters $master] && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [expr {-$sense}]]
+      } else {
+        lappend logic [pin_place $iterm]
+      }
+    }
+    if {[llength $logic] > 0} {
+      lappend taps [list $net $sense $logic]
+    }
+  }
+  if {[llength $taps] == 0} {
+    error "port $port_name reaches no logic"
+  }
+  return $taps
+}
+
+if {$survey} {
+  set channel [open $patch/taps.tsv w]
+  puts $channel "port\tnet\tsense\tdistance_um\tx_um\ty_um"
+  foreach row $ports {
+    if {[dict get $row direction] ne "input"} {
+      continue
+    }
+    set reaches [split [dict get $row reaches] ,]
+    set xs {}
+    set ys {}
+    foreach output $reaches {
+      lassign [pin_place [dict get $loads $output]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    switch [dict get $row kind] {
+      port {
+        set best {}
+        foreach tap [port_taps [dict get $row name]] {
+          lassign $tap net sense places
+          set reach [tcl::mathfunc::min {*}[lmap place $places {distance $place $target}]]
+          set cost [expr {$reach + ($sense < 0 ? $tap_sense_reach * $units : 0)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $sense $reach]
+          }
+        }
+        lassign $best - net sense reach
+      }
+      register {
+        set iterm [must_find_iterm [must_find_inst [dict get $row name]] [dict get $row pin]]
+        set net [$iterm getNet]
+        set sense 1
+        set reach [distance [pin_place $iterm] $target]
+      }
+      box {
+        set net [[must_find_iterm [must_find_inst [dict get $row name]] [dict get $row pin]] getNet]
+        set sense 1
+        set reach 0
+      }
+      revision {
+        set pair [revision_pair [dict get $row name]]
+        set net [[output_of [dict get $pair [dict get $pair driving]]] getNet]
+        set sense 1
+        set reach 0
+      }
+      default {
+        error "patch input [dict get $row port] is of unknown kind [dict get $row kind]"
+      }
+    }
+    if {$net eq "NULL"} {
+      error "patch input [dict get $row port] ([dict get $row name]) has no net"
+    }
+    # the net's pin nearest the registers, where the new branch will leave it
+    set near $target
+    set best_gap -1
+    foreach iterm [$net getITerms] {
+      set place [pin_place $iterm]
+      if {$best_gap < 0 || [distance $place $target] < $best_gap} {
+        set best_gap [distance $place $target]
+        set near $place
+      }
+    }
+    set fields [list [dict get $row port] [$net getName] [expr {$sense > 0 ? "+" : "-"}] [micron $reach] \
+      [micron [lindex $near 0]] [micron [lindex $near 1]]]
+    puts $channel [join $fields "\t"]
+  }
+  close $channel
+
+  set spares [free_spares]
+  set channel [open $patch/spares.tsv w]
+  puts $channel "master\tfree"
+  dict for {master list} $spares {
+    puts $channel "$master\t[llength $list]"
+  }
+  close $channel
+  set channel [open $patch/spare_places.tsv w]
+  puts $channel "spare\tmaster\tx_um\ty_um"
+  dict for {master list} $spares {
+    foreach spare $list {
+      lassign $spare inst x y
+      puts $channel "[$inst getName]\t$master\t[micron $x]\t[micron $y]"
+    }
+  }
+  close $channel
+  set channel [open $patch/loads.tsv w]
+  puts $channel "port\tx_um\ty_um"
+  dict for {port iterm} $loads {
+    lassign [pin_place $iterm] x y
+    puts $channel "$port\t[micron $x]\t[micron $y]"
+  }
+  close $channel
+  puts "survey: [llength $ports] patch ports, spares of [dict size [free_spares]] masters"
+  exit
+}
+
+# D0's cells with master, place and orientation, to prove that the change moves none
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set id_before [revision_value $revisions]
+
+set touched [dict create]
+set rewired [dict create]
+set used [dict create]
+global_route -start_incremental
+
+# spares
+# each mapped gate takes the free spare of its master that the assignment gave it, as near the
+# registers that it feeds as the spares allow
+set gates [read_table $patch/gates.tsv]
+set outputs [read_table $patch/outputs.tsv]
+set taps [dict create]
+foreach row [read_table $patch/taps.tsv] {
+  set net [$block findNet [dict get $row net]]
+  if {$net eq "NULL"} {
+    error "tap net [dict get $row net] of [dict get $row port] is not in the layout"
+  }
+  dict set taps [dict get $row port] $net
+}
+set patch_nets [dict create]
+proc patch_net {name} {
+  if {[dict exists $::taps $name]} {
+    return [dict get $::taps $name]
+  }
+  if {![dict exists $::patch_nets $name]} {
+    set net [odb::dbNet_create $::block d1_patch_$name]
+    if {$net eq "NULL"} {
+      error "cannot make net d1_patch_$name"
+    }
+    dict set ::patch_nets $name $net
+  }
+  return [dict get $::patch_nets $name]
+}
+
+set free [dict create]
+dict for {master list} [free_spares] {
+  foreach spare $list {
+    dict set free [[lindex $spare 0] getName] $master
+  }
+}
+set assigned [dict create]
+foreach row [read_table $patch/assign.tsv] {
+  dict set assigned [dict get $row gate] [list [dict get $row spare] [dict get $row distance_um]]
+}
+
+foreach row $gates {
+  set master [dict get $row master]
+  if {![dict exists $assigned [dict get $row gate]]} {
+    error "gate [dict get $row gate] has no spare in $patch/assign.tsv"
+  }
+  lassign [dict get $assigned [dict get $row gate]] name best_distance
+  if {![dict exists $free $name] || [dict get $free $name] ne $master} {
+    error "[dict get $row gate] is given $name, which is no free spare $master"
+  }
+  dict unset free $name
+  set inst [must_find_inst $name]
+  dict set used $name [list $master [dict get $row gate] [expr {round($best_distance * $units)}]]
+
+  # the spare leaves its tie nets for the patch's
+  $inst setDoNotTouch 0
+  foreach connection [split [dict get $row pins] ,] {
+    lassign [split $connection =] pin name
+    set iterm [must_find_iterm $inst $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] $old
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $held
+    }
+    set net [patch_net $name]
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] ($master) keeps pin [[$iterm getMTerm] getName] open in the mapping"
+    }
+  }
+  $inst setDoNotTouch 1
+  dict set rewired [$inst getName] 1
+}
+
+# each changed register's input moves to the patch output
+foreach row $outputs {
+  set iterm [dict get $loads [dict get $row port]]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    $iterm disconnect
+  }
+  set net [patch_net [dict get $row net]]
+  $iterm connect $net
+  dict set touched [$net getName] $net
+  dict set rewired [[$iterm getInst] getName] 1
+}
+
+# revision bits
+# a changed bit's net moves to the other tie cell of its pair, whose own unread net moves to the
+# first, so that both cells keep an output net as in synthesis
+set moved_bits {}
+foreach row $revisions {
+  if {[dict get $row before] eq [dict get $row after]} {
+    continue
+  }
+  set pair [revision_pair [dict get $row cell]]
+  if {[dict get $pair driving] ne [dict get $row before]} {
+    error "[dict get $row cell] is driven by tie_[dict get $pair driving] in the layout, not tie_[dict get $row before]"
+  }
+  set from [output_of [dict get $pair [dict get $row before]]]
+  set to [output_of [dict get $pair [dict get $row after]]]
+  set bit_net [$from getNet]
+  set spare_net [$to getNet]
+  foreach iterm [list $from $to] {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+  }
+  $to connect $bit_net
+  if {$spare_net ne "NULL"} {
+    $from connect $spare_net
+    dict set touched [$spare_net getName] $spare_net
+  }
+  foreach iterm [list $from $to] {
+    [$iterm getInst] setDoNotTouch 1
+    dict set rewired [[$iterm getInst] getName] 1
+  }
+  dict set touched [$bit_net getName] $bit_net
+  lappend moved_bits "[dict get $row cell]: tie_[dict get $row before] to tie_[dict get $row after]"
+}
+set id_after [revision_value $revisions]
+
+# routing
+# the wires of every touched net are taken up and routed anew in metal alone
+proc free_wires {nets} {
+  set freed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  return $freed
+}
+puts "patch: [dict size $used] spares, [dict size $rewired] cells rewired, [dict size $touched] nets touched, \
+  [free_wires [dict values $touched]] wires taken up"
+global_route -end_incremental
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/d1_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= $route_attempts || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stuck {}
+  foreach word [regexp -all -inline {[^\s,:'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend stuck $net
+    }
+  }
+  if {[llength $stuck] == 0} {
+    error "DRT-1231 names no net of the layout: $message"
+  }
+  puts "route attempt $attempt stopped on [llength $stuck] nets without access, taken up as well"
+  free_wires $stuck
+}
+set violations [detailed_route_num_drvs]
+puts "route violations: $violations"
+
+# cells as D0 left them: none added, removed, resized, moved or turned
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    lappend changed_cells "$name added"
+  } elseif {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells "$name changed"
+  }
+}
+if {[llength $changed_cells] > 0 || [llength [$block getInsts]] != [dict size $start_cells]} {
+  error "the change altered [llength $changed_cells] cells: [lrange $changed_cells 0 9]"
+}
+
+save_stage 12_final
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# timing on extracted wires
+read_timing
+extract_finished $build/final.def $build/final.spef
+read_finished_parasitics $build/final.spef
+foreach scene $corners {
+  report_checks -path_delay max -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/final_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count $report_paths -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $build/reports/final_hold_$scene.rpt
+}
+report_worst_slack -max > $build/reports/final_summary.rpt
+report_worst_slack -min >> $build/reports/final_summary.rpt
+report_tns >> $build/reports/final_summary.rpt
+foreach scene $corners {
+  report_checks -path_delay min_max -scenes $scene -format end -group_path_count 1 >> $build/reports/final_summary.rpt
+}
+report_clock_latency -digits 1 >> $build/reports/final_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/final_summary.rpt
+report_design_area >> $build/reports/final_summary.rpt
+report_cell_usage >> $build/reports/final_summary.rpt
+
+# the patch's own paths, to the changed registers
+proc sta_pin {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]/[[$iterm getMTerm] getName]
+}
+proc worst {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text - slack]} {
+    error "no slack in $file"
+  }
+  return $slack
+}
+set patch_slack {}
+if {[dict size $loads] > 0} {
+  set pins [lmap iterm [dict values $loads] {sta_pin $iterm}]
+  foreach {delay scene name} {max SS setup min SS hold max FF setup min FF hold} {
+    if {$scene ni $corners} {
+      continue
+    }
+    set file $build/reports/patch_${name}_$scene.rpt
+    report_checks -path_delay $delay -scenes $scene -to $pins -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $file
+    lappend patch_slack "$name at $scene: [worst $file] ps"
+  }
+}
+
+# the change in numbers
+set left [free_spares]
+set masters [lsort -unique [concat [dict keys $left] [lmap {name entry} $used {lindex $entry 0}]]]
+set channel [open $build/reports/patch.rpt w]
+puts $channel "D1 change of $design on [file normalize $::env(START_DB)]"
+puts $channel ""
+puts $channel "spares by master      used   left"
+foreach master $masters {
+  set count 0
+  dict for {name entry} $used {
+    if {[lindex $entry 0] eq $master} {
+      incr count
+    }
+  }
+  set free [expr {[dict exists $left $master] ? [llength [dict get $left $master]] : 0}]
+  puts $channel [format "  %-20s %5d  %5d" [string map {_ASAP7_75t_L ""} $master] $count $free]
+}
+set gaps [lmap {name entry} $used {lindex $entry 2}]
+if {[llength $gaps] > 0} {
+  set mean [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+  puts $channel "distance of a patch gate from the registers that it feeds: mean [micron $mean] um,\
+    largest [micron [tcl::mathfunc::max {*}$gaps]] um"
+}
+puts $channel "cells rewired: [dict size $rewired]"
+puts $channel "nets touched: [dict size $touched] ([dict size $patch_nets] new)"
+puts $channel "cells added, removed, resized or moved: 0"
+puts $channel "route violations: $violations"
+if {[llength $patch_slack] > 0} {
+  puts $channel "patch slack on the extraction, to the [dict size $loads] changed registers:"
+  foreach line $patch_slack {
+    puts $channel "  $line"
+  }
+} else {
+  puts $channel "patch slack: no register changes at this level"
+}
+if {[llength $revisions] > 0} {
+  puts $channel [format "ID revision field: 0x%02X before, 0x%02X after" $id_before $id_after]
+  foreach line $moved_bits {
+    puts $channel "  $line"
+  }
+} else {
+  puts $channel "ID revision field: no revision cells at this level"
+}
+puts $channel "spare of each patch gate, with its distance from the registers that it feeds (um):"
+dict for {name entry} $used {
+  lassign $entry master gate gap
+  puts $channel "  $gate $name [micron $gap]"
+}
+close $channel
+puts "D1: [dict size $used] spares used, [dict size $rewired] cells rewired, [dict size $touched] nets touched,\
+  $violations route violations, [llength $moved_bits] revision bits moved"
