@@ -57,6 +57,12 @@ if {[info exists extracted_slew_margin]} {
   for {set round 1} {$round <= $extracted_rounds} {incr round} {
     extract_finished $routed $build/route_check_$round.spef
     read_finished_parasitics $build/route_check_$round.spef
+    # the port budgets count from the register nearest the mean clock arrival, which the constraints
+    # choose when they are read. A stepping may read them again on the extraction, so that the
+    # register is the one that sign-off chooses, as it is not before any wire is known
+    if {[info exists extracted_budgets] && $extracted_budgets} {
+      read_timing
+    }
     set before [cell_places $block]
     global_route -start_incremental
     repair_design -slew_margin $extracted_slew_margin
