@@ -7,9 +7,13 @@ SIM_TEST ?= directed
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 
+# the defines of a stepping's RTL, which the bench reads too: RMI_REVISION_CELLS from D0 on, and
+# RMI_REVISION_D1 in D1
+SIM_DEFINES ?=
+
 SIM_RTL = $(SIM_RTL_DIR)/rmi_pkg.sv $(filter-out $(SIM_RTL_DIR)/rmi_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_FILES = $(SIM_RTL) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v tb/rmi_ref_pkg.sv tb/rmi_tb.sv
-SIM_RUN = $(SIM) sim -f $(SIM_BUILD)/files.f -Itb --top rmi_tb --threads $(SIM_THREADS)
+SIM_RUN = $(SIM) sim -f $(SIM_BUILD)/files.f -Itb --top rmi_tb --threads $(SIM_THREADS) $(SIM_DEFINES:%=-D%)
 
 # a run passes when it exits 0 and its last verdict line is BENCH PASS
 SIM_VERDICT = grep '^BENCH ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' || { grep -m 5 -E '^ERROR|BENCH FAIL' $(1); exit 1; }
@@ -54,7 +58,7 @@ SIM_NETLIST_FILES = $(SIM_CELLS) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x6
 	$(foreach level,$(SIM_NETLIST_LEVELS),$(or $(SIM_NETLIST_$(level)),$(SIM_NETLIST_DIR)/$(level)/final.v)) \
 	tb/rmi_ref_pkg.sv tb/rmi_tb.sv
 SIM_NETLIST_RUN = $(SIM) sim -f $(SIM_BUILD)/netlist_files.f -Itb --top rmi_tb --threads $(SIM_THREADS) \
-	-nospecify --timescale 1ns/1ps
+	-nospecify --timescale 1ns/1ps $(SIM_DEFINES:%=-D%)
 
 .PHONY: sim-netlist-files xprop-netlist sim-reset-netlist
 
@@ -83,3 +87,21 @@ sim-reset-netlist: sim-netlist-files
 scan-shift-sim:
 	$(SIM) sim -f $(SCAN_DIR)/files.f -I$(SCAN_DIR) --top scan_shift_tb -nospecify --timescale 1ns/10ps \
 	  --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SCAN_DIR)/shift.log 2>&1
+
+# The bench with D1's expectations against D0's RTL, which has the revision cells but not D1's READ
+# clamp, must fail in +test=extremes on a READ of -128 and on ID. The define reaches the bench alone
+# because the file that holds it follows the RTL in the list.
+SIM_D1_BAD_FILES = $(SIM_RTL) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v tests/cases/d1_expectations.sv \
+	tb/rmi_ref_pkg.sv tb/rmi_tb.sv
+
+.PHONY: sim-extremes-bad
+sim-extremes-bad:
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_D1_BAD_FILES) > $(SIM_BUILD)/d1_bad_files.f
+	$(SIM) sim -f $(SIM_BUILD)/d1_bad_files.f -Itb --top rmi_tb --threads $(SIM_THREADS) -DRMI_REVISION_CELLS \
+	  --seed $(SIM_SEED) +test=extremes +period_ns=1.0 > $(SIM_BUILD)/d1_bad.log 2>&1 || true
+	grep '^BENCH ' $(SIM_BUILD)/d1_bad.log | tail -n 1 | grep -q '^BENCH FAIL' || \
+	  { tail -n 5 $(SIM_BUILD)/d1_bad.log; exit 1; }
+	grep -q 'APB read 0x038: 0x524d4901, expected 0x524d4902' $(SIM_BUILD)/d1_bad.log
+	grep -q 'got -128, expected -127\.\.-127' $(SIM_BUILD)/d1_bad.log
+	@echo "sim-extremes-bad: $$(grep '^BENCH ' $(SIM_BUILD)/d1_bad.log | tail -n 1)"
