@@ -21,6 +21,10 @@ D0_SYNTH = build/synth_d0
 D0_VARIABLES = PNR_BUILD=$(D0_BUILD) 'PNR_REVISION=c0 d0' PNR_SDC_DIR=constraints/c0 SYNTH_DIR=$(D0_SYNTH) SYNTH_REVISION=D0 \
 	'PNR_SDC_INPUTS=$$(wildcard constraints/c0/$$(1)*.sdc) eco/constraints/$$(1).sdc constraints/$$(1).sdc'
 
+# D1 changes the front end and the top of D0 in metal alone, and its top holds D0's slices
+D1_BUILD = build/d1
+D1_SYNTH = build/synth_d1
+
 include tools/tools.mk
 include tools/synth.mk
 include tools/pnr.mk
@@ -74,34 +78,76 @@ checks-c0:
 	@$(MAKE) --no-print-directory checks LAYOUT_BUILD=$(C0_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/c0 REVISION=C0 \
 	  SYNTH_DIR=$(C0_SYNTH)
 
-# every level to GDS in A0, B0 and C0, the sign-off command on each level of each revision,
-# partitions first, and beside them the project's own checks on each revision, which read the
-# flow's parasitics when sign-off's are not yet there; the targets check reads sign-off's reports
-# and runs last, and passes open on the misses that signoff/pending lists, as sign-off does. The
-# revisions run side by side, each with SIGNOFF_CORES_EACH threads, and every run is judged even
-# when one fails. RELEASE=1 applies the release bars and RECORD=1 writes the figures to
-# runs/signoff.csv
+checks-d0:
+	@$(MAKE) --no-print-directory checks LAYOUT_BUILD=$(D0_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/d0 REVISION=D0 \
+	  SYNTH_DIR=$(D0_SYNTH)
+
+checks-d1:
+	@$(MAKE) --no-print-directory checks LAYOUT_BUILD=$(D1_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/d1 REVISION=D1 \
+	  SYNTH_DIR=$(D1_SYNTH)
+
+.PHONY: checks-d0 checks-d1
+
+# every level to GDS in A0, C0 and D0, the B0 and D1 ECOs, the sign-off command on each level of
+# each revision, partitions first, and beside them the project's own checks on each revision,
+# which read the flow's parasitics when sign-off's are not yet there. The targets check reads
+# sign-off's reports and runs last, and passes open on the misses that signoff/pending lists, as
+# sign-off does. Every run is judged even when one fails. RELEASE=1 applies the release bars and
+# RECORD=1 writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_CORES_EACH ?= 4
+SIGNOFF_REVISIONS = a0 b0 c0 d0 d1
 SIGNOFF_SUFFIX_a0 =
 SIGNOFF_SUFFIX_b0 = _b0
 SIGNOFF_SUFFIX_c0 = _c0
+SIGNOFF_SUFFIX_d0 = _d0
+SIGNOFF_SUFFIX_d1 = _d1
+SIGNOFF_LAYOUTS_b0 = $(ECO_BUILD)
+SIGNOFF_LAYOUTS_c0 = $(C0_BUILD)
+SIGNOFF_LAYOUTS_d0 = $(D0_BUILD)
+SIGNOFF_LAYOUTS_d1 = $(D1_BUILD)
 
-signoff: layout eco layout-c0
+# the revisions' chains run side by side, one sign-off run each at a time with SIGNOFF_CORES_EACH
+# threads, which keeps the five within 15 cores. Waves of revisions at 4 threads would take about
+# twice as long, because each chain runs its levels one after another. The checks run two
+# revisions at a time beside them, since each holds up to 11 GB in its four-state runs
+SIGNOFF_CORES_EACH ?= 3
+SIGNOFF_CHECKS_JOBS ?= 2
+
+signoff: layout eco layout-c0 layout-d0 eco-d1
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -k -j6 signoff-a0 signoff-b0 signoff-c0 signoff-checks-a0 signoff-checks-b0 signoff-checks-c0 || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory check-targets LAYOUT_BUILD=$(ECO_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/b0 REVISION=B0 || status=1; \
-	$(MAKE) --no-print-directory check-targets LAYOUT_BUILD=$(C0_BUILD) CHECKS_BUILD=$(CHECKS_BUILD)/c0 REVISION=C0 || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-runs signoff-checks || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory check-targets-$$revision || status=1; \
+	done; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes after the layouts, exit $$status"; \
 	exit $$status
 
-# one revision's levels in order, since the top's run reads its partitions' reports
-signoff-a0 signoff-b0 signoff-c0:
-	@status=0; for level in $(LEVELS); do \
-	  config=$${level}$(SIGNOFF_SUFFIX_$(@:signoff-%=%)); start=$$(date +%s); \
-	  $(SIGNOFF) run -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_FLAGS) signoff/$$config.toml > build/signoff-$$config.log 2>&1 || status=1; \
-	  echo "$$config: $$(tail -n 1 build/signoff-$$config.log), $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+signoff-runs:
+	@$(MAKE) --no-print-directory -k -j$(words $(SIGNOFF_REVISIONS)) $(SIGNOFF_REVISIONS:%=signoff-%)
+
+signoff-checks:
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_CHECKS_JOBS) $(SIGNOFF_REVISIONS:%=signoff-checks-%)
+
+# signoff_run(configuration): one run, its verdict and time printed, and status set on a failure
+signoff_run = start=$$(date +%s); \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_FLAGS) signoff/$(1).toml > build/signoff-$(1).log 2>&1 || status=1; \
+	echo "$(1): $$(tail -n 1 build/signoff-$(1).log), $$(( ($$(date +%s) - start) / 60 )) minutes"
+
+# one revision's levels in order, since the top's run reads its partitions' reports. D1's top
+# reads the report of D0's slice, which therefore runs first, and D0 and D1 continue from it side by
+# side. Its status is kept in a file, so that both go on after a failure and D0 still counts it
+SIGNOFF_LEVELS_d0 = rmi_frontend rmi_top
+SIGNOFF_LEVELS_d1 = rmi_frontend rmi_top
+
+signoff-d0-slice:
+	@status=0; $(call signoff_run,rmi_slice_d0); echo $$status > build/signoff-rmi_slice_d0.status
+
+signoff-d0 signoff-d1: signoff-d0-slice
+
+signoff-a0 signoff-b0 signoff-c0 signoff-d0 signoff-d1:
+	@status=0; $(if $(filter signoff-d0,$@),grep -qx 0 build/signoff-rmi_slice_d0.status || status=1;) \
+	for level in $(or $(SIGNOFF_LEVELS_$(@:signoff-%=%)),$(LEVELS)); do \
+	  $(call signoff_run,$${level}$(SIGNOFF_SUFFIX_$(@:signoff-%=%))); \
 	done; exit $$status
 
 # sign-off empties and refills its folders while these run, so they read the flow's own parasitics,
@@ -109,12 +155,23 @@ signoff-a0 signoff-b0 signoff-c0:
 SIGNOFF_CHECKS_a0 = checks
 SIGNOFF_CHECKS_b0 = checks-b0
 SIGNOFF_CHECKS_c0 = checks-c0
-signoff-checks-a0 signoff-checks-b0 signoff-checks-c0:
+SIGNOFF_CHECKS_d0 = checks-d0
+SIGNOFF_CHECKS_d1 = checks-d1
+$(SIGNOFF_REVISIONS:%=signoff-checks-%):
 	@revision=$(@:signoff-checks-%=%); export SIGNOFF_BUILD=build/checks/no-signoff; \
 	$(MAKE) --no-print-directory $(SIGNOFF_CHECKS_$(@:signoff-checks-%=%)) CHECKS_SKIP=check-targets > build/checks-$$revision.log 2>&1; \
 	status=$$?; grep -E '^(checks|checks-b0):|: pass$$|miss' build/checks-$$revision.log; exit $$status
 
-.PHONY: signoff-a0 signoff-b0 signoff-c0 signoff-checks-a0 signoff-checks-b0 signoff-checks-c0
+# the targets check of one revision on sign-off's reports
+check-targets-a0:
+	@$(MAKE) --no-print-directory check-targets
+$(patsubst %,check-targets-%,$(filter-out a0,$(SIGNOFF_REVISIONS))):
+	@revision=$(@:check-targets-%=%); \
+	$(MAKE) --no-print-directory check-targets LAYOUT_BUILD=$(SIGNOFF_LAYOUTS_$(@:check-targets-%=%)) \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/$$revision REVISION=$$(echo $$revision | tr a-z A-Z)
+
+.PHONY: signoff-runs signoff-checks signoff-d0-slice $(SIGNOFF_REVISIONS:%=signoff-%) \
+	$(SIGNOFF_REVISIONS:%=signoff-checks-%) $(SIGNOFF_REVISIONS:%=check-targets-%)
 
 clean:
 	rm -rf build/*

@@ -12,14 +12,32 @@ CHECK_SRAM_MODEL = macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v
 ECO_BUILD ?= build/eco
 REVISION ?= A0
 
-# the layouts that the checks read: A0's, or B0's for checks-b0
+# the layouts that the checks read: A0's, or another revision's for checks-b0 and the others
 LAYOUT_BUILD ?= $(PNR_BUILD)
 
-export LAYOUT_BUILD CHECKS_BUILD REVISION
+# D1 lays out the front end and the top again on D0's, and its top holds D0's slices, so the
+# checks read the slice's layout and sign-off runs from D0
+ifeq ($(REVISION),D1)
+LAYOUT_BUILD_rmi_slice = $(D0_BUILD)
+SIGNOFF_CONFIG_rmi_slice = rmi_slice_d0
+else
+LAYOUT_BUILD_rmi_slice =
+SIGNOFF_CONFIG_rmi_slice =
+endif
+
+export LAYOUT_BUILD CHECKS_BUILD REVISION LAYOUT_BUILD_rmi_slice SIGNOFF_CONFIG_rmi_slice
+
+# each level's layout folder, and the levels that the revision lays out itself
+check_build = $(or $(LAYOUT_BUILD_$(1)),$(LAYOUT_BUILD))
+CHECK_OWN_LEVELS = $(foreach level,$(CHECK_LEVELS),$(if $(LAYOUT_BUILD_$(level)),,$(level)))
+CHECK_TAKEN_LEVELS = $(filter-out $(CHECK_OWN_LEVELS),$(CHECK_LEVELS))
+check_taken = $(if $(CHECK_TAKEN_LEVELS),@echo "$(1): not run on $(foreach level,$(CHECK_TAKEN_LEVELS),$(level) \
+	of $(LAYOUT_BUILD_$(level))) in $(REVISION) because the checks of the revision that laid it out hold it")
 
 # each level's stitched netlist and clock-tree layout, the latest stage first
-check_netlist = $(firstword $(wildcard $(LAYOUT_BUILD)/$(1)/final.v) $(LAYOUT_BUILD)/$(1)/8_placed.v)
-check_layout = $(firstword $(wildcard $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/9_cts.def) $(LAYOUT_BUILD)/$(1)/9_cts.def)
+check_netlist = $(firstword $(wildcard $(call check_build,$(1))/$(1)/final.v) $(call check_build,$(1))/$(1)/8_placed.v)
+check_layout = $(firstword $(wildcard $(call check_build,$(1))/$(1)/final.def $(call check_build,$(1))/$(1)/9_cts.def) \
+	$(call check_build,$(1))/$(1)/9_cts.def)
 
 # a run passes only on its script's own verdict line, so that a crash or an early
 # exit fails. Everything but the tools' banners and Liberty warnings is shown.
@@ -37,13 +55,17 @@ check_open_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' 
 	check-four-state check-four-state-bad check-b0-freeze check-b0-freeze-bad
 
 # every check runs to its end and reports, even after another has failed. The B0 checks compare
-# B0 with A0 and run in checks-b0 only; checks-bad shows every check failing once
+# B0 with A0 and run in checks-b0 only, the spare cells stand in D0 and D1 alone, and checks-bad
+# shows every check failing once
 CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state \
 	check-release-layouts check-top-outline check-retimed
 CHECKS_B0 = check-b0-freeze
-CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0)) check-targets-open-bad check-targets-stale-bad
+CHECKS_D0 = check-spares
+CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0) $(CHECKS_D0)) check-targets-open-bad check-targets-stale-bad \
+	check-targets-d0-bad
+checks_of_revision = $(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)) $(if $(filter D0 D1,$(REVISION)),$(CHECKS_D0))
 checks checks-bad:
-	@status=0; for check in $(if $(filter checks-bad,$@),$(CHECKS_BAD),$(filter-out $(CHECKS_SKIP),$(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)))); do \
+	@status=0; for check in $(if $(filter checks-bad,$@),$(CHECKS_BAD),$(filter-out $(CHECKS_SKIP),$(checks_of_revision))); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \
 	done; exit $$status
 
@@ -78,8 +100,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_level,$(level))))
 check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
 
 # two scan inputs exchanged, which the trace sees, and one scan enable tied low, which only the shift
-# sees; in C0 also a scan-output gate of the top held by scan_en in place of test_mode, which the
-# trace must not pass
+# sees; from C0 on also a scan-output gate of the top held by scan_en in place of test_mode, which
+# the trace must not pass
 check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
 	@for fault in swap enable; do \
 	  folder=$(CHECKS_BUILD)/scan_bad/$$fault; rm -rf $$folder; mkdir -p $$folder; \
@@ -91,7 +113,7 @@ check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
 	  grep -q -E '^FAIL|SCAN FAIL' $$folder/trace.log $$folder/shift.log 2>/dev/null || \
 	    { echo "check-scan-shift-bad: the run failed without a finding"; exit 1; }; \
 	done
-ifeq ($(REVISION),C0)
+ifneq ($(filter C0 D0 D1,$(REVISION)),)
 	@folder=$(CHECKS_BUILD)/scan_bad/gate; rm -rf $$folder; mkdir -p $$folder; \
 	echo "== scan trace of rmi_top with a fault (gate)"; \
 	$(PYTHON) tests/cases/scan_fault.py gate $(call check_netlist,rmi_top) $$folder/rmi_top.v || exit 1; \
@@ -116,8 +138,9 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_SLEW_CORNERS),$(foreach mode,$(CHECK_MODES),\
 	$(eval $(call check_slew_run,$(level),$(corner),$(mode))))))
 
-check-clock-slew: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_SLEW_CORNERS),$(foreach mode,$(CHECK_MODES),\
+check-clock-slew: $(foreach level,$(CHECK_OWN_LEVELS),$(foreach corner,$(CHECK_SLEW_CORNERS),$(foreach mode,$(CHECK_MODES),\
 	check-clock-slew-$(level)-$(corner)-$(mode))))
+	$(call check_taken,check-clock-slew)
 
 # the slice's layout with every clock-tree buffer cut to BUFx2
 check-clock-slew-bad:
@@ -198,7 +221,7 @@ check-hierarchy-clock-bad:
 # a miss passes as open only while signoff/pending lists its key
 check-targets:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call check_open_run,$(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
+	@$(call check_open_run,C0_BUILD=$(C0_BUILD) $(PYTHON) scripts/targets.py --revision $(REVISION),$(CHECKS_BUILD)/targets.log,targets)
 
 # a copy of the slice's netlist with half of its LVT cells made SLVT, and one with every repair
 # buffer named as a hold buffer, judged against B0's limit
@@ -244,9 +267,28 @@ check-targets-stale-bad:
 	  { echo "check-targets-stale-bad: the check failed without the finding"; exit 1; }
 	@echo "check-targets-stale-bad: the row of a met target failed"
 
+# D0's targets against a copy of sign-off's reports in which the design draws 98.4 mW, just over
+# D0's limit
+D0_CHECKS_BUILD ?= $(CHECKS_BUILD)/d0
+TARGETS_D0_BAD = $(CHECKS_BUILD)/targets_d0_bad
+check-targets-d0-bad:
+	@rm -rf $(TARGETS_D0_BAD); mkdir -p $(TARGETS_D0_BAD)/signoff/rmi_top_d0
+	@for config in rmi_slice_d0 rmi_frontend_d0; do ln -s $(abspath $(SIGNOFF_BUILD))/$$config $(TARGETS_D0_BAD)/signoff/; done
+	$(PYTHON) tests/cases/report_figure.py $(SIGNOFF_BUILD)/rmi_top_d0/report.json power_mw 98.4 \
+	  $(TARGETS_D0_BAD)/signoff/rmi_top_d0/report.json
+	@if $(call check_open_run,LAYOUT_BUILD=$(D0_BUILD) CHECKS_BUILD=$(D0_CHECKS_BUILD) SIGNOFF_BUILD=$(TARGETS_D0_BAD)/signoff \
+	  C0_BUILD=$(C0_BUILD) $(PYTHON) scripts/targets.py --revision D0,$(TARGETS_D0_BAD)/targets.log,targets); then \
+	  echo "check-targets-d0-bad: the raised power passed"; exit 1; \
+	fi
+	@grep -q -E '^FAIL d0_power +design: 98.40 mW' $(TARGETS_D0_BAD)/targets.log && \
+	  grep -qx 'targets: 1 miss(es)' $(TARGETS_D0_BAD)/targets.log || \
+	  { echo "check-targets-d0-bad: the check failed without the finding"; exit 1; }
+	@echo "check-targets-d0-bad: the raised power failed"
+
 # four-state runs of the bench: the short X-propagation run and the three reset runs from a random
 # start state (tools/sim.mk), on the RTL in A0 and on the routed netlists in C0. B0 changes no RTL
-# and C0 only the netlists, so the RTL runs are made in A0's checks alone.
+# and C0 only the netlists, so the RTL runs are made in A0's checks alone. D0 and D1 build the RTL
+# with their own defines, so they run on both, and the bench takes the same defines
 
 # each run's log in tools/sim.mk's SIM_BUILD
 FOUR_STATE_LOGS_xprop = xprop
@@ -270,6 +312,11 @@ four_state_run = start=$$(date +%s%N); \
 	done; \
 	[ $$status -eq 0 ] || [ $$misses -gt $$before ] || { misses=$$((misses + 1)); echo "FAIL $(3) exited $$status"; }
 
+FOUR_STATE_DEFINES_D0 = RMI_REVISION_CELLS
+FOUR_STATE_DEFINES_D1 = RMI_REVISION_CELLS RMI_REVISION_D1
+four_state_netlists = SIM_NETLIST_DIR=$(LAYOUT_BUILD) \
+	$(foreach level,$(CHECK_TAKEN_LEVELS),SIM_NETLIST_$(level)=$(call check_build,$(level))/$(level)/final.v)
+
 # four_state(folder, sim.mk variables, sim.mk targets)
 four_state = mkdir -p $(1) && rm -f $(foreach run,$(3),$(FOUR_STATE_LOGS_$(run):%=$(1)/%.log)); misses=0; \
 	$(foreach run,$(3),$(call four_state_run,$(1),$(2),$(run));) \
@@ -282,6 +329,10 @@ ifeq ($(REVISION),A0)
 else ifeq ($(REVISION),C0)
 	@echo "== four-state runs on the routed netlists in $(LAYOUT_BUILD)/ with $(SIM_THREADS) threads. C0 changes no RTL, so the runs on the RTL are those of A0's make checks"
 	@$(call four_state,$(CHECKS_BUILD)/four_state_netlist,SIM_NETLIST_DIR=$(LAYOUT_BUILD),xprop-netlist sim-reset-netlist)
+else ifneq ($(filter D0 D1,$(REVISION)),)
+	@echo "== four-state runs on $(SIM_RTL_DIR)/ and on the routed netlists in $(LAYOUT_BUILD)/$(foreach level,$(CHECK_TAKEN_LEVELS), ($(level) of $(call check_build,$(level))/)), with $(FOUR_STATE_DEFINES_$(REVISION)) defined and $(SIM_THREADS) threads"
+	@$(call four_state,$(CHECKS_BUILD)/four_state,SIM_RTL_DIR=$(SIM_RTL_DIR) 'SIM_DEFINES=$(FOUR_STATE_DEFINES_$(REVISION))' \
+	  $(four_state_netlists),xprop sim-reset xprop-netlist sim-reset-netlist)
 else
 	@echo "check-four-state: not run in $(REVISION): B0 changes no RTL, so the four-state runs on the RTL count for both revisions and run once, in A0's make checks"
 endif
@@ -368,10 +419,10 @@ else
 	@echo "check-release-layouts: not run in $(REVISION), which has no released layout"
 endif
 
-# C0 keeps A0's top outline and pins
+# C0, D0 and D1 keep A0's top outline and pins
 
 check-top-outline:
-ifeq ($(REVISION),C0)
+ifneq ($(filter C0 D0 D1,$(REVISION)),)
 	@mkdir -p $(CHECKS_BUILD)
 	@echo "== outline and pins of $(LAYOUT_BUILD)/rmi_top against A0's"
 	@$(call check_run,$(PYTHON) scripts/same_outline.py $(PNR_BUILD)/rmi_top/final.def $(LAYOUT_BUILD)/rmi_top/final.def,$(CHECKS_BUILD)/top_outline.log,same_outline)
@@ -424,16 +475,21 @@ retimed_suffix = $(shell echo $(REVISION) | tr A-Z a-z)
 RETIMED_SYNTH_DIR ?= build/synth_$(retimed_suffix)
 RETIMED_DIR ?= signoff
 
+# D1's synthesis follows D0's register choices in one pass, and keeps D0's slice
+RETIMED_LEVELS = $(CHECK_OWN_LEVELS)
+retimed_asked = $(if $(filter D1,$(REVISION)),--asked $(SYNTH_D1_LIKE)/$(1)/choices.txt)
+
 # retimed_list(level, file)
-retimed_list = $(PYTHON) tools/polarity.py retimed --top $(1) --revision $(REVISION) --synth $(RETIMED_SYNTH_DIR)/$(1) --out $(2)
+retimed_list = $(PYTHON) tools/polarity.py retimed --top $(1) --revision $(REVISION) --synth $(RETIMED_SYNTH_DIR)/$(1) \
+	$(call retimed_asked,$(1)) --out $(2)
 
 retimed:
 	@test -n "$(retimed_revision)" || { echo "retimed: give REVISION as one of $(RETIMED_REVISIONS)"; exit 1; }
-	@for level in $(CHECK_LEVELS); do \
+	@for level in $(RETIMED_LEVELS); do \
 	  $(call retimed_list,$$level,$(RETIMED_DIR)/$${level}_$(retimed_suffix).retimed.toml) || exit 1; \
 	done
 
-retimed_compare = misses=0; for level in $(CHECK_LEVELS); do \
+retimed_compare = misses=0; for level in $(RETIMED_LEVELS); do \
 	  committed=$(RETIMED_DIR)/$${level}_$(retimed_suffix).retimed.toml; fresh=$(CHECKS_BUILD)/retimed/$$level.toml; \
 	  if ! $(call retimed_list,$$level,$$fresh); then \
 	    echo "FAIL $$level: no list from $(RETIMED_SYNTH_DIR)/$$level"; misses=$$((misses + 1)); \
@@ -450,6 +506,7 @@ ifneq ($(retimed_revision),)
 	@mkdir -p $(CHECKS_BUILD)/retimed
 	@echo "== [[retimed]] lists in $(RETIMED_DIR) against $(RETIMED_SYNTH_DIR)"
 	@$(call check_run,$(retimed_compare),$(CHECKS_BUILD)/retimed/check.log,retimed)
+	$(call check_taken,check-retimed)
 else
 	@echo "check-retimed: not run in $(REVISION), whose synthesis keeps every register's polarity"
 endif

@@ -43,15 +43,25 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [need FLOW_HOME]/platforms/asap7
 set pnr_build [optional LAYOUT_BUILD $root/build/pnr]
 
-# A0, or B0 or C0 with their own constraints and sign-off runs
+# A0, or a later revision with its own constraints and sign-off runs
 set revision [optional REVISION A0]
-if {$revision ni {A0 B0 C0}} {
+if {$revision ni {A0 B0 C0 D0 D1}} {
   stop "unknown revision $revision"
 }
-set constraints_dir [dict get [dict create A0 $root/constraints B0 $root/eco/constraints C0 $root/constraints/c0] $revision]
-set signoff_suffix [dict get {A0 "" B0 _b0 C0 _c0} $revision]
+set constraints_dir [dict get [dict create A0 $root/constraints B0 $root/eco/constraints C0 $root/constraints/c0 \
+  D0 $root/constraints/c0 D1 $root/constraints/c0] $revision]
+set signoff_suffix [dict get {A0 "" B0 _b0 C0 _c0 D0 _d0 D1 _d1} $revision]
 set sram rmi_sram_1r1w_128x64
 set partitions {rmi_frontend rmi_slice}
+
+# a level that the revision takes from an earlier one, as D1 takes D0's slice, names its own layout
+# folder and sign-off configuration
+proc level_build {design} {
+  return [optional LAYOUT_BUILD_$design $::pnr_build]
+}
+proc signoff_config {design} {
+  return [optional SIGNOFF_CONFIG_$design $design$::signoff_suffix]
+}
 
 # kit views
 proc tech_lef {} {
@@ -95,7 +105,7 @@ proc extracted_spef {design corner layout} {
     return {}
   }
   set digest [layout_digest $layout]
-  set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]/$design$::signoff_suffix
+  set signoff_build [optional SIGNOFF_BUILD $::root/build/signoff]/[signoff_config $design]
   set found [lsearch -all -inline -nocase [glob -nocomplain $signoff_build/parasitics/*.spef] "*$corner*"]
   if {[llength $found] == 1 && [file exists $signoff_build/layout/final.def]} {
     if {[layout_digest $signoff_build/layout/final.def] eq $digest} {

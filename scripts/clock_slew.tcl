@@ -47,8 +47,8 @@ foreach lib [cell_libs $corner] {
 read_liberty [sram_lib]
 if {$design eq "rmi_top"} {
   foreach partition $partitions {
-    read_lef [need_file $pnr_build/$partition/$partition.lef]
-    read_liberty [need_file $pnr_build/$partition/${partition}_$corner.lib]
+    read_lef [need_file [level_build $partition]/$partition/$partition.lef]
+    read_liberty [need_file [level_build $partition]/$partition/${partition}_$corner.lib]
   }
 }
 if {[catch {read_def $layout} message]} {

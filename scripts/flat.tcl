@@ -9,7 +9,7 @@ proc flat_sources {corner} {
   foreach design $::levels {
     switch $source {
       routed {
-        set final [need_file $::pnr_build/$design/final.v]
+        set final [need_file [level_build $design]/$design/final.v]
         set netlist [need_file [optional FLAT_NETLIST_$design $final]]
         set extracted [extracted_spef $design $corner [file rootname $final].def]
         if {[llength $extracted] == 0} {
@@ -18,7 +18,7 @@ proc flat_sources {corner} {
         set spef [lindex $extracted 0]
       }
       placed {
-        set netlist [need_file $::pnr_build/$design/8_placed.v]
+        set netlist [need_file [level_build $design]/$design/8_placed.v]
         set spef [need_file $::checks_build/flat/estimate/$design.spef]
       }
       given {
@@ -77,7 +77,8 @@ proc load_flat {corner mode} {
 
   foreach design $::levels {
     lassign [dict get $sources $design] netlist spef
-    puts "  $design: [file tail $netlist], [file tail $spef]"
+    set from [expr {[level_build $design] ne $::pnr_build ? " of [level_build $design]" : ""}]
+    puts "  $design: [file tail $netlist], [file tail $spef]$from"
   }
   puts "  constraints [file tail $sdc] in mode $mode"
   puts "  clocks [expr {$::clock_tree_built ? "propagated" : "ideal (no clock tree)"}]"

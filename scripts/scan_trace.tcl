@@ -16,7 +16,7 @@ set blocks {}
 if {$design eq "rmi_top"} {
   set chain_dir [need CHAIN_DIR]
   foreach partition $partitions {
-    read_lef [need_file $pnr_build/$partition/$partition.lef]
+    read_lef [need_file [level_build $partition]/$partition/$partition.lef]
     set table [need_file $chain_dir/$partition/chains.tcl]
     source $table
     dict set blocks $partition $chains

@@ -24,9 +24,14 @@ C0_CELL_LIMIT = 150000
 C0_POWER_LIMIT_MW = 92.8
 C0_SETUP_LIMIT_PS = 20.0
 
+# D0's and D1's targets, where D0's power is C0's 97.28 mW plus 1%
+D0_SETUP_LIMIT_PS = 20.0
+D0_HOLD_LIMIT_PS = 0.0
+D0_POWER_LIMIT_MW = 98.3
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")
-parser.add_argument("--revision", choices=("A0", "B0", "C0"), default="A0")
+parser.add_argument("--revision", choices=("A0", "B0", "C0", "D0", "D1"), default="A0")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
 parser.add_argument("--pending", help="open items, signoff/pending unless given")
 arguments = parser.parse_args()
@@ -36,6 +41,22 @@ pnr_build = pathlib.Path(os.environ.get("LAYOUT_BUILD", root / "build/pnr"))
 signoff_build = pathlib.Path(os.environ.get("SIGNOFF_BUILD", root / "build/signoff"))
 checks_build = pathlib.Path(os.environ.get("CHECKS_BUILD", root / "build/checks"))
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+suffix = "" if arguments.revision == "A0" else "_" + arguments.revision.lower()
+
+
+# a level that the revision takes from an earlier one, as D1 takes D0's slice, names its own layout
+# folder and sign-off configuration
+def layout_build(level):
+    return pathlib.Path(os.environ.get(f"LAYOUT_BUILD_{level}") or pnr_build)
+
+
+def signoff_report(level):
+    return signoff_build / (os.environ.get(f"SIGNOFF_CONFIG_{level}") or level + suffix) / "report.json"
+
+
+def report_figures(level):
+    report = signoff_report(level)
+    return report, json.loads(report.read_text()).get("figures", {}) if report.exists() else {}
 
 # every target has a key of its revision, which a row of signoff/pending may name while the target is missed
 TARGETS = {
@@ -43,6 +64,8 @@ TARGETS = {
     "B0": ("slvt_share", "hold_buffers", "ir_drop"),
     "C0": ("slvt_share", "hold_buffers", "ir_drop", "flop_inverters", "repair_buffers", "placed_cells", "power",
            "setup"),
+    "D0": ("slvt_share", "ir_drop", "setup", "hold", "power"),
+    "D1": ("slvt_share", "ir_drop", "setup", "hold"),
 }
 KEYS = {f"{revision.lower()}_{target}": revision for revision, targets in TARGETS.items() for target in targets}
 KEY_WIDTH = max(len(key) for key in KEYS) + 2
@@ -151,7 +174,7 @@ def netlist_of(level):
         if name == level:
             return pathlib.Path(path), "given"
     for name, stage in (("final.v", "final"), ("8_placed.v", "placed")):
-        path = pnr_build / level / name
+        path = layout_build(level) / level / name
         if path.exists():
             return path, stage
     return None, None
@@ -162,7 +185,7 @@ print(f"{'level':<14}{'netlist':<9}{'cells':>8}{'SLVT':>8}{'hold buffers':>14}{'
 for level in LEVELS:
     path, stage = netlist_of(level)
     if path is None:
-        fail(f"no netlist of {level} in {pnr_build / level}")
+        fail(f"no netlist of {level} in {layout_build(level) / level}")
         continue
     masters = read_netlist(path, level)
     if masters is None:
@@ -186,10 +209,7 @@ for level in LEVELS:
         fail(f"{level}: no cells counted in {path}")
         continue
 
-    report = signoff_build / (level + {"A0": "", "B0": "_b0", "C0": "_c0"}[arguments.revision]) / "report.json"
-    ir_drop = None
-    if report.exists():
-        ir_drop = json.loads(report.read_text()).get("figures", {}).get("ir_drop_pct")
+    ir_drop = report_figures(level)[1].get("ir_drop_pct")
     figures[level] = dict(stage=stage, cells=cells, slvt=100.0 * slvt / cells,
                           holds=holds, hold=100.0 * hold_area / area, ir=ir_drop)
     shown = "not run" if ir_drop is None else f"{ir_drop:.2f}%"
@@ -202,10 +222,10 @@ for level, figure in figures.items():
           figure["slvt"] <= SLVT_LIMIT)
     text = (f"{level}: hold buffers {figure['hold']:.2f}% of cell area ({figure['holds']} cells), "
             f"{arguments.revision}")
-    if arguments.revision != "A0":
+    if arguments.revision in ("B0", "C0"):
         judge("hold_buffers", f"{text}, limit {HOLD_LIMIT:.0f}%", figure["hold"] <= HOLD_LIMIT)
     else:
-        print(f"info {'':<{KEY_WIDTH}}{text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0)")
+        print(f"info {'':<{KEY_WIDTH}}{text}, reported only (the {HOLD_LIMIT:.0f}% limit binds B0 and C0)")
 
 # cell count of the whole design
 if all(level in figures for level in LEVELS):
@@ -234,12 +254,12 @@ if arguments.revision == "C0":
 
     sizes = cell_kinds.kit_sizes(platform, root)
     for partition in PARTITIONS:
-        sizes.update(cell_kinds.read_sizes(pnr_build / partition / f"{partition}.lef"))
+        sizes.update(cell_kinds.read_sizes(layout_build(partition) / partition / f"{partition}.lef"))
     classes = {}
     for level in LEVELS:
         path, stage = netlist_of(level)
         if path is None or stage == "placed":
-            fail(f"{level}: no routed netlist in {pnr_build / level}")
+            fail(f"{level}: no routed netlist in {layout_build(level) / level}")
             continue
         cells, area, _ = cell_kinds.count(path, level, sizes)
         classes[level] = (cells, area)
@@ -285,5 +305,92 @@ if arguments.revision == "C0":
         slack = float(found.group(1))
         judge("setup", f"flat hierarchy: setup slack at SS {slack:+.1f} ps, C0 limit +{C0_SETUP_LIMIT_PS:.0f} ps",
               slack >= C0_SETUP_LIMIT_PS)
+
+
+# D0 and D1: the worst slack of every level from sign-off's reports, in both modes, and of the flat
+# hierarchy from the project's flat timing logs
+def level_slack(level, check, corner):
+    report, found = report_figures(level)
+    slacks = [found.get(f"{check}_slack_{mode}_{corner}_ns") for mode in ("func", "shift")]
+    if not report.exists():
+        fail(f"{level}: no {check} slack at {corner}, since {report} is missing")
+        return None
+    if None in slacks:
+        fail(f"{level}: no {check} slack at {corner} in {report}")
+        return None
+    return 1000.0 * min(slacks)
+
+
+def flat_slack(check, corner):
+    slacks = []
+    for mode in ("func", "shift"):
+        log = checks_build / "flat" / f"timing_{corner}_{mode}.log"
+        found = re.search(rf"^(?:ok  |FAIL) {check} worst slack (-?[\d.]+) ps", log.read_text(), re.M) if log.exists() else None
+        if found is None:
+            fail(f"flat {check} slack at {corner} not measured: no {check} line in {log}")
+            return None
+        slacks.append(float(found.group(1)))
+    return min(slacks)
+
+
+def judge_slack(check, corner, where, slack, limit):
+    if slack is not None:
+        judge(check, f"{where}: {check} slack at {corner} {slack:+.1f} ps, {arguments.revision} limit {limit:+.0f} ps",
+              slack >= limit)
+
+
+def label(level):
+    reused = os.environ.get(f"SIGNOFF_CONFIG_{level}")
+    return f"{level} ({reused})" if reused else level
+
+
+if arguments.revision in ("D0", "D1"):
+    for level in LEVELS:
+        judge_slack("setup", "SS", label(level), level_slack(level, "setup", "SS"), D0_SETUP_LIMIT_PS)
+    judge_slack("setup", "SS", "flat hierarchy", flat_slack("setup", "SS"), D0_SETUP_LIMIT_PS)
+    if arguments.revision == "D1":
+        for level in LEVELS:
+            judge_slack("hold", "FF", label(level), level_slack(level, "hold", "FF"), D0_HOLD_LIMIT_PS)
+    judge_slack("hold", "FF", "flat hierarchy", flat_slack("hold", "FF"), D0_HOLD_LIMIT_PS)
+
+if arguments.revision == "D0":
+    report, found = report_figures("rmi_top")
+    power = found.get("power_mw")
+    if not report.exists():
+        fail(f"power not measured, since {report} is missing")
+    elif power is None:
+        fail(f"power not measured: no power_mw in {report}")
+    else:
+        judge("power", f"design: {power:.2f} mW at the typical corner, D0 limit {D0_POWER_LIMIT_MW} mW",
+              power <= D0_POWER_LIMIT_MW)
+
+    # cells by class against C0's routed layouts, spare cells included, reported only
+    sys.path.insert(0, str(pathlib.Path(__file__).parent))
+    import cell_kinds
+
+    c0_build = pathlib.Path(os.environ.get("C0_BUILD") or root / "build/c0")
+    counted = {}
+    try:
+        sizes = cell_kinds.kit_sizes(platform, root)
+        for revision, build in (("C0", c0_build), ("D0", pnr_build)):
+            revision_sizes = dict(sizes)
+            for partition in PARTITIONS:
+                revision_sizes.update(cell_kinds.read_sizes(build / partition / f"{partition}.lef"))
+            for level in LEVELS:
+                counted[revision, level] = cell_kinds.count(build / level / "final.v", level, revision_sizes)[0]
+    except SystemExit as error:
+        fail(f"cells by class not counted: {error.code}")
+        finish()
+    print(f"info {'':<{KEY_WIDTH}}routed cells by class, C0 ({c0_build}) / D0 ({pnr_build}), the design with four slices")
+    print(f"     {'class':<40}" + "".join(f"{level:>20}" for level in LEVELS) + f"{'design':>20}")
+    for kind, name, _ in cell_kinds.CLASSES + (("standard", "Standard cells, total", ""),):
+        cells = {}
+        for revision in ("C0", "D0"):
+            for level in LEVELS:
+                found = counted[revision, level]
+                cells[revision, level] = cell_kinds.standard(found) if kind == "standard" else found[kind]
+            cells[revision, "design"] = sum(cell_kinds.COPIES[level] * cells[revision, level] for level in LEVELS)
+        print(f"     {name:<40}" + "".join(f"{cells['C0', column]:>9,} / {cells['D0', column]:>8,}"
+                                         for column in LEVELS + ("design",)))
 
 finish()
