@@ -35,6 +35,7 @@ include tools/logcheck.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/pictures.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
@@ -87,6 +88,10 @@ checks-d1:
 	  SYNTH_DIR=$(D1_SYNTH)
 
 .PHONY: checks-d0 checks-d1
+
+# D1's layouts, the change on D0's (tools/eco.mk)
+eco-d1: d1
+.PHONY: eco-d1
 
 # every level to GDS in A0, C0 and D0, the B0 and D1 ECOs, the sign-off command on each level of
 # each revision, partitions first, and beside them the project's own checks on each revision,

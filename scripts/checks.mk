@@ -61,9 +61,11 @@ CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timi
 	check-release-layouts check-top-outline check-retimed
 CHECKS_B0 = check-b0-freeze
 CHECKS_D0 = check-spares
-CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0) $(CHECKS_D0)) check-targets-open-bad check-targets-stale-bad \
-	check-targets-d0-bad
-checks_of_revision = $(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)) $(if $(filter D0 D1,$(REVISION)),$(CHECKS_D0))
+CHECKS_D1 = check-d1-slices check-d1-lef
+CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0) $(CHECKS_D0) $(CHECKS_D1)) check-targets-open-bad check-targets-stale-bad \
+	check-targets-d0-bad eco-cones-bad
+checks_of_revision = $(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)) $(if $(filter D0 D1,$(REVISION)),$(CHECKS_D0)) \
+	$(if $(filter D1,$(REVISION)),$(CHECKS_D1))
 checks checks-bad:
 	@status=0; for check in $(if $(filter checks-bad,$@),$(CHECKS_BAD),$(filter-out $(CHECKS_SKIP),$(checks_of_revision))); do \
 	  $(MAKE) --no-print-directory -k $$check || { status=1; echo "$@: $$check failed"; }; \

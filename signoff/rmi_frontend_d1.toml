@@ -1,4 +1,4 @@
-include = ["signoff/rmi_frontend.limits.toml", "signoff/rmi_frontend_c0.ports.toml", "signoff/rmi_frontend_d1.retimed.toml"]
+include = ["signoff/rmi_frontend.limits.toml", "signoff/rmi_frontend_c0.ports.toml", "signoff/rmi_frontend_d1.retimed.toml", "signoff/rmi_top_d1.faults.toml"]
 design = "designs/rmi_frontend_d1.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/rmi_top.limits.toml", "signoff/rmi_top_d1.retimed.toml"]
+include = ["signoff/rmi_top.limits.toml", "signoff/rmi_top_d1.retimed.toml", "signoff/rmi_top_d1.faults.toml"]
 design = "designs/rmi_top_d1.json"
 
 [files]
