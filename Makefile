@@ -39,7 +39,8 @@ include scripts/pictures.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
-# continuous integration: function at every level with mutants and coverage, the slice's flow through
+# continuous integration: function at every level with mutants and coverage, the bench on D0's and
+# D1's RTL with the faults planted in D1's read-out, the slice's flow through
 # global placement, its equivalence, early sign-off and the floorplan check
 ci: function flow-check early
 
@@ -47,6 +48,8 @@ function:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_frontend.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_slice.toml --only lock,design,bench
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top_d0.toml --only design,bench
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top_d1.toml --only design,bench,faults
 
 flow-check: place-rmi_slice pnr-log-check-rmi_slice check-floorplan-rmi_slice check-floorplan-bad
 	$(MAKE) equiv-rmi_slice EQUIV_NETLIST=$(PNR_BUILD)/rmi_slice/8_placed.v
