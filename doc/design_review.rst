@@ -241,3 +241,62 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
      - sign-off's ``electrical`` and ``slack`` on every C0 level (run r015
        and the release run); ``check-scan-shift`` of the top and its gate
        fault in ``check-scan-shift-bad``
+   * - D0-1
+     - Spare cells are too few, of the wrong kinds or too far from the logic
+       that a late fix changes, so that a metal-only change cannot be mapped,
+       or its gates' wires cost the setup of the changed paths.
+     - serious
+     - Clusters of 19 spare cells of common kinds stand on a grid over every
+       level's rows, at least 3% of each level's logic cells and within a
+       stated distance of every cell. The mapping maps the patch again
+       without a master that runs short.
+     - ``check-spares`` in ``make checks-d0``; ``check-spares-bad`` (the
+       clusters of one area taken out); ``reports/patch.rpt`` of each D1
+       level, with the spares used and left
+   * - D0-2
+     - Repair merges the two tie cells of a revision bit or drops the open
+       one, or a spare gate or its tie cells are taken for repair, so that
+       metal alone can no longer change the bit or use the spare.
+     - serious
+     - The revision cells are under dont_touch from the floorplan, and the
+       spare gates, their tie cells and tie nets from their placement. The
+       placement of the spares stops on a pair that lacks a cell.
+     - the clock-tree stage's ``reports/spares.rpt``; sign-off's ``frozen``
+       on D1 (base layers held against D0)
+   * - D0-3
+     - A spare flip-flop enters a scan chain, stops the tree builder or leaves
+       its clock pin unconnected, so that the chains or the tree break.
+     - minor
+     - Spare flip-flops are placed after scan stitching and before the tree,
+       with their clock on the level's clock net and no dont_touch. The scan
+       trace counts them apart.
+     - ``check-scan-shift`` in ``make checks-d0``; sign-off's ``clocks``
+   * - D1-1
+     - The patch changes more than the read-out, or a register of D1's
+       synthesis stores the other polarity than D0's, so that the change
+       reaches registers that D1 does not change.
+     - serious
+     - D1 is synthesized with D0's choices, and the changed registers are
+       found by function over the same leaves, with a truth table for small
+       cones.
+     - ``eco-cones-bad``; sign-off's ``equiv`` against D1's synthesis and
+       ``rtl`` against D1's RTL
+   * - D1-2
+     - The metal change moves or resizes a cell, or the router's new wires
+       break a rule or the timing of the changed paths, so that D1 is no
+       metal-only change or misses hold on the new paths.
+     - serious
+     - The change stops on any added, moved or resized cell. Inputs are
+       tapped after the hold buffers that the changed registers' lanes
+       already have, and the patch's slack is reported on the extraction.
+     - sign-off's ``frozen`` (base layers, pins, pin order, outline and clock
+       tree held against D0), ``slack`` and ``routing`` on D1;
+       ``check-d1-slices``, ``check-d1-lef``
+   * - D1-3
+     - The bench accepts either value for a stored -128, so a D1 that still
+       returns -128, or a D0 that returns -127, passes.
+     - serious
+     - The reference maps -128 to -127 at READ only under D1's define, and a
+       directed run reaches -128 in three ways and checks every lane.
+     - ``+test=extremes``; ``sim-extremes-bad`` (D1's expectations on D0's
+       RTL, run r017); the faults of ``signoff/rmi_top_d1.faults.toml``

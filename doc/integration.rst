@@ -482,3 +482,41 @@ These change:
 - The slot's internal clock insertion and each partition's feed differ (see
   the run record of C0's sign-off for the figures), so the chip's tree
   balances against C0's Liberty views, as for any new stepping.
+
+D0
+--
+
+D0 is a full-layer stepping built with C0's flow and timed at B0's values. Its
+views stand in ``build/handoff/d0/``, and its SDC files are C0's
+(``constraints/c0/``). For the chip it is C0 with these differences:
+
+- Every level carries spare cells in clusters (the Taormina-RMI specification,
+  section "Spare cells"). They are tied, have no scan connection and draw only
+  leakage, but for the spare flip-flops, whose clock pins are sinks of each
+  level's tree. A later revision may use them with a change of the metal
+  layers alone.
+- Bits [7:0] of ID come from pairs of tie cells that metal alone can turn. D0
+  reads 0x524D_4901, as A0 to C0 do.
+- The front end's outputs are driven without port buffers of their own, so the
+  front end's Liberty views and the top's timing of those paths are D0's own.
+
+The outline, pins, pin order, supply straps, clocks, modes and scan chains are
+C0's.
+
+D1
+--
+
+D1 is a change of the metal layers alone on D0's routed front end and top. From
+D1 on a READ returns -127 for a stored -128, and ID reads 0x524D_4902
+(Taormina-RMI interface specification, section "READ results"). For the chip:
+
+- Only the metal and via layers change. Every cell, the base layers, the
+  outline, the pins and their order, the supply grid and the clock tree are
+  D0's, which sign-off's frozen check confirms, and the LEF of every level is
+  D0's, byte for byte (``check-d1-lef``). The slices are D0's (``check-d1-slices``).
+- The netlist, GDS, SPEF and timing views of the front end and the top
+  change. The Liberty views change on the read path (``rdx_data`` to the
+  result registers inside the front end), where spare gates now stand, and
+  the chip's timing must be read again with D1's views.
+- The spares that D1 used and those left at each level are listed in the D1
+  run record. What remains stays available for a later metal change.

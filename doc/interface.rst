@@ -260,6 +260,26 @@ equals the READ's ``cmd_tag``, and lane l of ``res_data`` is the LLR at position
 (8w + l) mod 32,768. ``res_tag`` and ``res_data`` have no meaning while
 ``res_valid`` is low.
 
+The decoder that reads the buffer from D1 on takes each LLR as a sign and a 7-bit
+magnitude, which has no code for -128. From D1 on, a READ therefore returns -127
+in every lane whose stored value is -128. The buffer still stores -128, and
+combining, SAT_EVENTS, the clear pattern and CFG_FILLER_VALUE are unchanged in
+every revision.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Revision
+     - READ of a stored -128
+     - ID
+   * - A0, B0, C0, D0
+     - -128
+     - 0x524D_4901
+   * - D1
+     - -127
+     - 0x524D_4902
+
 Buffer mapping
 --------------
 
@@ -449,7 +469,8 @@ fields read 0 and ignore writes.
      - RO
      - [31:0]
      - 0x524D_4901
-     - Identification
+     - Identification. Bits [7:0] give the revision (0x02 in D1, see the
+       section on READ results)
 
 ``apb_pready`` is high in every access phase while the APB logic is out of reset,
 so every transfer takes two ``pclk`` cycles. ``apb_pslverr`` is valid in the
@@ -613,6 +634,10 @@ Where requests meet
      - Not accepted until a START is accepted, and without effect
    * - READ of positions that no LLR of the open block reaches
      - Returns the stored value, or the clear pattern if the word is unwritten
+   * - READ of a position that holds -128 (by saturation, a filler value of
+       0x80 or HARQ combining)
+     - Returns -128 up to D0 and -127 from D1 on. The position keeps -128, and a
+       later combination starts from -128
    * - APB access while the core domain is in reset
      - Completes by the rules above. Status reads return the last snapshot with
        STATUS.core_reset = 1. A set committed during the reset is taken after

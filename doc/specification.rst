@@ -921,3 +921,311 @@ kept a split net's old wire on the driver's side. The top's scan-output gates
 drive their ports through a buffer of their own, which the flow's port
 buffering leaves out on outputs that case analysis holds constant. Run r015
 records the rounds.
+
+Stepping D0
+-----------
+
+D0 is a full-layer stepping that carries spare cells and a revision ID that metal
+alone can change, so that a later functional fix needs no new base layers. It is
+laid out with C0's flow, constraints and settings, with those of
+``flow/d0/`` over them, and signed off at B0's values as C0 is. The top's
+outline, pins and pin order are A0's, and the partitions keep C0's outlines and
+floorplans. A0, B0 and C0 keep their layouts, which a check holds to the
+digests of releases 1.0 and 1.1.
+
+D0's RTL is C0's with the define ``RMI_REVISION_CELLS``, which takes bits [7:0]
+of the ID register from eight ``rmi_revision_cell`` instances. Synthesis maps
+each to a pair of tie cells (``tools/rmi_revision_cell.v``), of which one drives
+the bit, so that a metal change can move it to the other. The slice and the
+front end synthesize exactly as in C0, and only the top's netlist differs.
+
+The front end's settings change at the causes that run r018 found for two C0
+figures. The output ports get no buffers of their own, since the flow sized
+1,389 of C0's 1,397 down to the smallest, and the global routes keep no setup
+margin, since setup is repaired to 30 ps on the extraction and one late end
+under the 10 ps aim decided whether a whole buffering pass of 2,433 cells
+stood. With the outputs unbuffered, the register from which the port budgets
+count moved behind a clock gate, 12.6 ps from sign-off's choice, so the front
+end's finishing rounds read the constraints again on each extraction, and the
+budgets then count from the register that sign-off chooses.
+
+Spare cells
+~~~~~~~~~~~
+
+D0 carries clusters of spare cells at every level, so that a later change of the metal layers alone
+(D1) can add or correct logic. A cluster holds 19 spare gates and flip-flops and one tie cell of
+each level. They are LVT cells of the smallest drive that the flow allows, chosen for what late
+fixes usually need. The kit has no 2:1 multiplexer, so an AO22 with one of the cluster's inverters
+serves as one. Every master ends in ``_ASAP7_75t_L``.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 18 10 14 34 24
+
+   * - Cell
+     - Count
+     - Kind
+     - Inputs
+     - Output
+   * - NAND2x1
+     - 3
+     - ``nand2``
+     - low
+     - 1
+   * - NOR2x1
+     - 3
+     - ``nor2``
+     - high
+     - 0
+   * - INVx1
+     - 2
+     - ``inv``
+     - high
+     - 0
+   * - BUFx2
+     - 1
+     - ``buf``
+     - low
+     - 0
+   * - AOI22x1
+     - 2
+     - ``aoi22``
+     - high
+     - 0
+   * - OAI22x1
+     - 2
+     - ``oai22``
+     - high
+     - 0
+   * - AO22x1
+     - 1
+     - ``ao22``
+     - high
+     - 1
+   * - XOR2x1
+     - 1
+     - ``xor2``
+     - high
+     - 0
+   * - XNOR2x1
+     - 1
+     - ``xnor2``
+     - high
+     - 1
+   * - NAND3x1
+     - 1
+     - ``nand3``
+     - low
+     - 1
+   * - NOR3x1
+     - 1
+     - ``nor3``
+     - high
+     - 0
+   * - SDFHx1
+     - 1
+     - ``flop``
+     - D, SI and SE low, CLK on the clock
+     - QN 1 from the first clock edge
+   * - TIELOx1
+     - 1
+     - ``tie_low``
+     - none
+     - 0
+   * - TIEHIx1
+     - 1
+     - ``tie_high``
+     - none
+     - 1
+
+Each gate's inputs are tied to the level at which the cell leaks least in the kit's typical
+Liberty, which also fixes every output. The choice matters for the NAND and NOR gates (NAND2x1 leaks
+378 pW with both inputs low and 975 pW with both high, NOR2x1 287 pW high and 1,042 pW low) and
+changes the others' leakage by less than a quarter.
+
+Connections
+^^^^^^^^^^^
+
+The cluster's tie-low cell drives one net to every input tied low, and its tie-high cell one net to
+every input tied high. Outputs are left open. Every gate, both ties and both tie nets are under
+``dont_touch``, and every cell of a cluster is placed fixed. Repair would else give each tied input a
+tie cell of its own. With the nets held, each repair step reports the ties as left as they are.
+
+The flip-flop's D, SI and SE are on the tie-low net and QN is open. Its CLK is connected to the
+level's clock net (the net of port ``clk``) before the clock tree is built, so the tree builder takes
+it as a sink of the free-running tree, behind no clock gate. At the top the trunk then carries it with
+the top's other loads. The flip-flop is placed fixed but is not under ``dont_touch``, because a sink
+under ``dont_touch`` stops the tree builder. It is on no scan chain, and the scan trace counts it apart
+from the scan flops.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Name
+   * - Gate or flip-flop
+     - ``spare_C_KIND_N``, with N counted from 0 within the kind (``spare_12_nand2_0``,
+       ``spare_12_flop_0``)
+   * - Tie cells
+     - ``spare_C_tie_low`` and ``spare_C_tie_high``
+   * - Tie nets
+     - ``spare_C_low`` and ``spare_C_high``
+
+C is the cluster's number, counted from 0 over the grid points that keep a cluster, row by row from
+the south-west corner. A metal change finds its spares by these names.
+
+Placement
+^^^^^^^^^
+
+A level gets spare cells when its settings give ``spare_pitch`` (the grid pitch, x and y in um) and
+``spare_cells`` (the cluster's masters and counts, ties left out). A0, B0 and C0 give neither. The
+clusters are placed at the start of the clock-tree stage, after placement and its repairs.
+
+The core is divided into equal tiles no larger than the pitch, and the centre of each tile is a grid
+point. The cells of a cluster take free sites in the rows whose lower edge lies in the tile, as near
+the grid point as they can, the widest first. A site is free where no placed cell, block with its
+halo or placement blockage covers it, soft blockages included, so no cell of the design moves. A
+point over an SRAM, a partition or a blockage therefore moves its cluster to the nearest rows of its
+tile with room, and a tile without room for the whole cluster is dropped. The stage's report
+(``reports/spares.rpt``) lists every cluster with its point, the dropped points, the cells by master
+and the density against the level's logic cells at that point.
+
+At the top the standard-cell rows are the band, the column, the channels between the slices, the
+margins and the rows north of the front end. Tiles over the inner parts of the slices are dropped,
+and clusters in tiles that the partitions mostly cover stand up to 20 um off their points.
+
+.. figure:: images/d0_top_spares.png
+   :width: 100%
+   :alt: D0's top with its spare clusters and those of the partitions in magenta, and the revision pairs in a yellow box
+
+   D0's top after routing, with its own wires hidden. Every spare cell is drawn in magenta: the top's
+   37 clusters in its rows, and the clusters of the slices and the front end, drawn from each
+   partition's own layout at the partition's place and orientation (``u_slice1`` and ``u_slice3``
+   are mirrored). The eight revision pairs of ID lie in the yellow box labelled ID[7:0], at the west
+   end of the band under the front end.
+
+Density and distance
+^^^^^^^^^^^^^^^^^^^^
+
+Spare gates and flip-flops, ties left out, must number at least 3% of each level's logic cells,
+twice the floor of 1.5%. A cell in the corner of a tile lies half the sum of the tile's sides from
+its grid point, along the axes. Each level's limit on the distance from any cell to its nearest
+cluster adds 2 um to that for clusters that stand off their points, rounded to a whole um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``rmi_slice``
+     - ``rmi_frontend``
+     - ``rmi_top`` own
+   * - ``spare_pitch`` (um)
+     - 20 x 20
+     - 15 x 16
+     - 50 x 40
+   * - Tile (um)
+     - 19.36 x 18.25
+     - 14.64 x 15.84
+     - 48.89 x 37.65
+   * - Grid points
+     - 35
+     - 69
+     - 49
+   * - Clusters
+     - 27
+     - 69
+     - 37
+   * - Spare cells
+     - 513
+     - 1,311
+     - 703
+   * - Logic cells of C0
+     - 12,351
+     - 32,898
+     - 3,293
+   * - Density
+     - 4.15%
+     - 3.99%
+     - 21.3%
+   * - Largest distance, limit
+     - 21 um
+     - 17 um
+     - 45 um
+   * - Largest distance, trial
+     - 18.81 um
+     - 15.35 um
+     - 38.54 um
+
+The trial figures come from C0's placed layouts with the clusters added, the front end's after its
+clock tree and global routes. The top's grid is set by distance and gives it far more spares than
+its density needs. The design holds 214 clusters (four slices, the front end and the top), 4,494
+cells and 540 um2. They leak about 14 nW a cluster at the typical corner. The flip-flops' clock pins
+take about 1 uW each at 1 GHz by the Liberty's clock-pin energy, about 0.2 mW for the design before
+the leaves that drive them.
+
+Revision ID
+^^^^^^^^^^^
+
+The top's ID register reads its 8-bit revision field from eight pairs of tie cells
+(``u_apb_regs.g_revision[N].u_cell.tie_high`` and ``.tie_low``). In each pair one cell drives the
+read logic and the other is open. The clock-tree stage places the pairs ahead of the clusters. Each
+pair goes side by side in one row, on the two adjacent free sites nearest to where placement put the
+driving cell, fixed and under ``dont_touch``, so that a change of metal alone can move any bit to the
+other cell. In a trial the driving cells moved 0.81 um at most. The stage stops on a pair that lacks
+a cell or has other than one driving cell.
+
+Repair merges equal tie cells and removes open ones, so both cells of every pair must be under
+``dont_touch`` from the floorplan on. In a trial without it, repair kept 10 of the 16 cells.
+
+Measurement
+^^^^^^^^^^^
+
+``make check-spares`` reads the final DEF of each D0 level and finds the spares by name. Logic cells
+are counted by the rules of the cell classes (section "Cells by class"), in which spare cells and
+their ties form a class of their own and the revision cells count as logic. The distance runs from
+the centre of every placed standard cell, fill, taps and spares left out, to the centre of the
+nearest cluster, the mean of its cells' centres. The check fails under the density or over the
+distance limit of the table above, on a cluster without both ties, and on a missing, unreadable or
+empty layout. ``make check-spares-bad`` removes the clusters whose centres lie in the west end of the
+slice's logic band (0 to 40 um by 20 to 70 um) and must see the check fail on distance, which a trial
+read as 45.10 um against the limit of 21 um.
+
+Change D1
+---------
+
+D1 is a change of the metal layers alone on D0's routed front end and top. From
+D1 on a READ returns -127 for a stored -128, and ID reads 0x524D_4902 (Taormina-RMI
+interface specification, section "READ results"). The RTL change stands behind
+the define ``RMI_REVISION_D1``. It replaces 8'h80 by 8'h81 in every lane of the
+result register's input, and it gives the revision cells 0x02. The slices do not
+change, and D1's top uses D0's slice views.
+
+D1's synthesis builds with D0's choices, so that its registers keep D0's names and
+polarities. ``scripts/eco_cones.py`` compares the next-state function of every
+register of D1's netlist with D0's, over the same leaves (input ports, register
+outputs and the revision cells), and writes the changed registers' cones as a
+patch. Synthesis maps the patch onto the spare masters alone
+(``scripts/eco_map.py``), and maps again without a master that the level holds
+too few of. ``scripts/eco_assign.py`` gives each gate a free spare of its master,
+keeping the farthest gate of each changed register as near it as the free spares
+allow. The inputs are tapped after the hold buffers of the registers that they
+already feed, so the new paths keep their hold. ``eco/d1.tcl`` then rewires the
+spares, the changed registers' inputs and the revision bits on D0's routed
+database, takes up the wires of every touched net and routes them again. It
+stops if a cell was added, moved or resized.
+
+Sign-off of D1 uses its own configurations, whose frozen table holds base
+layers, pins, pin order, outline and clock tree against D0's layout with no
+exception, and whose equivalence reference is D1's synthesis.
+
+.. figure:: images/d1_frontend_changed.png
+   :width: 100%
+   :alt: D1's front end with the changed nets in yellow and the clusters whose spares it uses ringed in magenta
+
+   D1's front end after the change, over its layout dimmed. The 896 nets in yellow are those whose
+   pins differ from D0's: the patch's 384 new nets, and 512 nets of D0 that gained or lost a pin (the
+   taps and the former inputs of the 64 changed registers). The clusters' 130 tie nets, which only
+   lose the pins of the spares taken, are left out. The 384 spare cells that the change uses are
+   magenta, and the 66 clusters that hold them are ringed.
