@@ -37,6 +37,36 @@ if {$repair_test_controls} {
   read_sdc $::env(SDC)
 }
 repair_timing -setup -setup_margin $setup_margin
+
+# a level whose outputs are not buffered above still buffers each one that repair left driven
+# by a register or a gate, since every port needs a buffer between it and the logic. The buffer
+# stands at the pin and keeps its size
+if {[info exists bare_output_buffers]} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {$driver eq "" || [regexp {^TIE} $driver] || [regexp {^(BUF|HB)} $driver]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {double([$box xCenter]) / [$block getDbUnitsPerMicron]}]
+    set y [expr {double([$box yCenter]) / [$block getDbUnitsPerMicron]}]
+    lappend buffered [insert_buffer -buffer_cell $bare_output_buffers -load_pins [get_ports [$bterm getName]] \
+      -location [list $x $y] -buffer_name output]
+  }
+  set_dont_touch $buffered
+  puts "outputs buffered behind repair: [llength $buffered]"
+}
 detailed_placement
 check_placement
 global_connect
