@@ -179,10 +179,17 @@ proc port_taps {port_name} {
     }
     dict set seen [$net getName] 1
     set logic {}
+    set places {}
+    set driver ""
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+        lappend places [pin_place $iterm]
+      }
       if {![$iterm isInputSignal]} {
         continue
       }
+      lappend places [pin_place $iterm]
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set output [output_of $inst]
@@ -194,7 +201,12 @@ proc port_taps {port_name} {
         lappend logic [pin_place $iterm]
       }
     }
-    if {[llength $logic] > 0} {
+    # a level may keep branches off nets that a delay cell drives, and off the port's own net
+    if {[info exists ::tap_skip_drivers]} {
+      if {$driver ne "" && ![regexp $::tap_skip_drivers $driver]} {
+        lappend taps [list $net $sense $places]
+      }
+    } elseif {[llength $logic] > 0} {
       lappend taps [list $net $sense $logic]
     }
   }

@@ -12,6 +12,11 @@ set tap_inverters {^(INV|CKINV)}
 # a tap of the leaf's own sense is preferred over an inverted one up to this much nearer (um),
 # since an inverted tap may cost the patch a gate
 set tap_sense_reach 5.0
+# a hold buffer cannot drive a long branch within the 90 ps transition limit: the first D1 front end
+# tapped the nets behind them and read 681 pins over it at SS, worst 355.7 ps (run r019). Taps are
+# taken on the nets of the port buffers, repeaters and inverters ahead of the hold buffers, and the
+# patch's own gates stand in for the delay that those buffers gave
+set tap_skip_drivers {^HB}
 
 # routing
 # DRT-1231 can stop the router on nets that the change did not touch; their wires are then taken
