@@ -287,8 +287,10 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
        metal-only change or misses hold on the new paths.
      - serious
      - The change stops on any added, moved or resized cell. Inputs are
-       tapped after the hold buffers that the changed registers' lanes
-       already have, and the patch's slack is reported on the extraction.
+       tapped ahead of the hold buffers, on nets that a port buffer, repeater
+       or inverter drives, and the patch's slack is reported on the
+       extraction. Long branches still break the transition limit (run r019),
+       which is open.
      - sign-off's ``frozen`` (base layers, pins, pin order, outline and clock
        tree held against D0), ``slack`` and ``routing`` on D1;
        ``check-d1-slices``, ``check-d1-lef``

@@ -1141,25 +1141,24 @@ cluster adds 2 um to that for clusters that stand off their points, rounded to a
      - 513
      - 1,311
      - 703
-   * - Logic cells of C0
+   * - Logic cells of D0
      - 12,351
      - 32,898
-     - 3,293
+     - 3,326
    * - Density
      - 4.15%
      - 3.99%
-     - 21.3%
+     - 21.14%
    * - Largest distance, limit
      - 21 um
      - 17 um
      - 45 um
-   * - Largest distance, trial
+   * - Largest distance, D0
      - 18.81 um
-     - 15.35 um
-     - 38.54 um
+     - 15.28 um
+     - 38.63 um
 
-The trial figures come from C0's placed layouts with the clusters added, the front end's after its
-clock tree and global routes. The top's grid is set by distance and gives it far more spares than
+The figures are those of ``make check-spares`` on D0's routed layouts (run r019). The top's grid is set by distance and gives it far more spares than
 its density needs. The design holds 214 clusters (four slices, the front end and the top), 4,494
 cells and 540 um2. They leak about 14 nW a cluster at the typical corner. The flip-flops' clock pins
 take about 1 uW each at 1 GHz by the Liberty's clock-pin energy, about 0.2 mW for the design before
@@ -1210,8 +1209,10 @@ patch. Synthesis maps the patch onto the spare masters alone
 (``scripts/eco_map.py``), and maps again without a master that the level holds
 too few of. ``scripts/eco_assign.py`` gives each gate a free spare of its master,
 keeping the farthest gate of each changed register as near it as the free spares
-allow. The inputs are tapped after the hold buffers of the registers that they
-already feed, so the new paths keep their hold. ``eco/d1.tcl`` then rewires the
+allow. The inputs are tapped on the nets of the port buffers, repeaters and
+inverters ahead of the hold buffers, since a hold buffer's delay cell cannot
+drive a long branch within the 90 ps limit, and the patch's own gates stand in
+for the hold buffers' delay. ``eco/d1.tcl`` then rewires the
 spares, the changed registers' inputs and the revision bits on D0's routed
 database, takes up the wires of every touched net and routes them again. It
 stops if a cell was added, moved or resized.
@@ -1219,6 +1220,15 @@ stops if a cell was added, moved or resized.
 Sign-off of D1 uses its own configurations, whose frozen table holds base
 layers, pins, pin order, outline and clock tree against D0's layout with no
 exception, and whose equivalence reference is D1's synthesis.
+
+The change is not yet clean. The 64 lanes need 384 to 442 spare gates, which is a
+third of the front end's spares but most of its NAND2, NOR2 and NOR3 cells, so
+many gates stand 20 to 47 um from the registers that they feed. Branches of that
+length, on the spares' x1 drives and on the nets that they tap, break the 90 ps
+transition limit (run r019). The remedy is to use the buffer-capable spares
+(BUFx2, and AO22, XOR2 and XNOR2 with tied inputs) as repeaters on the longest
+branches, and to keep each lane's gates in as few clusters as the free spares
+allow.
 
 .. figure:: images/d1_frontend_changed.png
    :width: 100%

@@ -516,3 +516,58 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 15,538
      - 1,932
+   * - `r018 <r018-front-end-buffers.rst>`_
+     - facfc95
+     - rmi_frontend C0 trial
+     - finishing, flow's timing
+     - +30.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 54,855
+     - 7,932
+   * - `r019 <r019-d0-d1-trials.rst>`_
+     - d2d4abe
+     - rmi_slice D0
+     - SIGNOFF PASS, trial
+     - +84.2
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 24,250
+     - 4,016
+   * - `r019 <r019-d0-d1-trials.rst>`_
+     - d2d4abe
+     - rmi_frontend D0
+     - SIGNOFF PASS, trial
+     - +30.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 57,667
+     - 8,111
+   * - `r019 <r019-d0-d1-trials.rst>`_
+     - d2d4abe
+     - rmi_top D0
+     - SIGNOFF PASS, trial
+     - +85.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 16,637
+     - 2,061
+   * - `r019 <r019-d0-d1-trials.rst>`_
+     - d2d4abe
+     - rmi_frontend D1
+     - SIGNOFF FAIL, electrical
+     - +30.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 57,667
+     - 8,111

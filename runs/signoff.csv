@@ -54,6 +54,24 @@ rmi_frontend_c0,setup_slack_ns,0.018764
 rmi_frontend_c0,synth_cells,40579
 rmi_frontend_c0,timed_endpoints,32176
 rmi_frontend_c0,wire_length_um,532244
+rmi_frontend_d0,bench_activity_from_ns,578
+rmi_frontend_d0,bench_activity_to_ns,7961
+rmi_frontend_d0,bench_cycles,8265
+rmi_frontend_d0,bench_peak_llrs_per_cycle,64
+rmi_frontend_d0,bench_read_latency_cycles,7
+rmi_frontend_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_d0,cell_area_um2,8110.82
+rmi_frontend_d0,core_area_um2,16004.6
+rmi_frontend_d0,die_area_um2,16420.9
+rmi_frontend_d0,excepted_endpoints,0
+rmi_frontend_d0,exceptions,2
+rmi_frontend_d0,hold_slack_ns,0.004922
+rmi_frontend_d0,period_ns,1
+rmi_frontend_d0,power_mw,16.0017
+rmi_frontend_d0,setup_slack_ns,0.030709
+rmi_frontend_d0,synth_cells,40579
+rmi_frontend_d0,timed_endpoints,32176
+rmi_frontend_d0,wire_length_um,537416
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
@@ -109,6 +127,24 @@ rmi_slice_c0,setup_slack_ns,0.093904
 rmi_slice_c0,synth_cells,18042
 rmi_slice_c0,timed_endpoints,21654
 rmi_slice_c0,wire_length_um,227019
+rmi_slice_d0,bench_activity_from_ns,578
+rmi_slice_d0,bench_activity_to_ns,7961
+rmi_slice_d0,bench_cycles,8265
+rmi_slice_d0,bench_peak_llrs_per_cycle,64
+rmi_slice_d0,bench_read_latency_cycles,7
+rmi_slice_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_slice_d0,cell_area_um2,4015.73
+rmi_slice_d0,core_area_um2,12364.5
+rmi_slice_d0,die_area_um2,12610.5
+rmi_slice_d0,excepted_endpoints,0
+rmi_slice_d0,exceptions,2
+rmi_slice_d0,hold_slack_ns,0.002104
+rmi_slice_d0,period_ns,1
+rmi_slice_d0,power_mw,18.9583
+rmi_slice_d0,setup_slack_ns,0.08417
+rmi_slice_d0,synth_cells,18042
+rmi_slice_d0,timed_endpoints,21654
+rmi_slice_d0,wire_length_um,227634
 rmi_top,bench_activity_from_ns,578
 rmi_top,bench_activity_to_ns,7961
 rmi_top,bench_cycles,8265
@@ -167,3 +203,22 @@ rmi_top_c0,setup_slack_ns,0.071045
 rmi_top_c0,synth_cells,5650
 rmi_top_c0,timed_endpoints,17452
 rmi_top_c0,wire_length_um,439815
+rmi_top_d0,bench_activity_from_ns,578
+rmi_top_d0,bench_activity_to_ns,7961
+rmi_top_d0,bench_cycles,8265
+rmi_top_d0,bench_peak_llrs_per_cycle,64
+rmi_top_d0,bench_read_latency_cycles,7
+rmi_top_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_top_d0,cell_area_um2,2061.47
+rmi_top_d0,core_area_um2,90190.2
+rmi_top_d0,die_area_um2,90845.6
+rmi_top_d0,excepted_endpoints,1530
+rmi_top_d0,exceptions,9
+rmi_top_d0,hold_slack_ns,0.007186
+rmi_top_d0,max_delays_ns,1
+rmi_top_d0,period_ns,1
+rmi_top_d0,power_mw,98.129
+rmi_top_d0,setup_slack_ns,0.085057
+rmi_top_d0,synth_cells,5694
+rmi_top_d0,timed_endpoints,17452
+rmi_top_d0,wire_length_um,443356
