@@ -297,8 +297,11 @@ Of the 243 spare inputs over the limit at SS, 146 hung on nets that hold buffers
 a long branch, and 62 on the spare inverters' outputs. The second D1 therefore taps ahead of the hold buffers, on the
 nets of the port buffers, repeaters and inverters (``tap_skip_drivers``). Its patch took 442 spares (170 NAND2, 176
 NOR2, 51 NOR3 and 45 INV), held +5.9 ps at FF and +174.1 ps setup at SS on the extraction, and 126 spare inputs still
-read over 90 ps at SS in the layout tool's timing, on branches of up to 47 um from x1 drives. It was not signed off.
-The front end's spares are enough in number but not near enough the 512 result registers: the patch takes most of
+read over 90 ps at SS in the layout tool's timing, on branches of up to 47 um from x1 drives. It was not signed off. A
+third mapping, in a scratch copy with inverted taps preferred (``tap_sense_reach`` of -100 um), took the inverters'
+nets ahead of the hold buffers, mapped to 384 spares again and held +11.6 ps at FF, but 391 spare inputs read over
+90 ps at SS, 349 of them on branches of the design's INVx1 cells. The taps on buffers' nets are therefore kept. The
+front end's spares are enough in number but not near enough the 512 result registers: the patch takes most of
 its NAND2, NOR2 and NOR3 cells, so gates stand up to 47 um away.
 
 What failed or was left unchecked
