@@ -33,6 +33,7 @@ Sign-off
    SIGNOFF PASS rmi_frontend_d0: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record (31 minutes)
    SIGNOFF PASS rmi_top_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record (35 minutes)
    SIGNOFF FAIL rmi_frontend_d1 (not signed off): 28 passed; failed: electrical; not applicable: macros, antenna, rebuilt, levels, record (25 minutes)
+   SIGNOFF FAIL rmi_top_d1 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, record (40 minutes)
 
 ``record`` is not applicable because each run wrote its figures to ``runs/signoff.csv``. The equivalence, structure,
 gate-level and LVS checks took the spare cells and revision cells as they stand, with no entry in the configurations.
@@ -303,6 +304,11 @@ nets ahead of the hold buffers, mapped to 384 spares again and held +11.6 ps at 
 90 ps at SS, 349 of them on branches of the design's INVx1 cells. The taps on buffers' nets are therefore kept. The
 front end's spares are enough in number but not near enough the 512 result registers: the patch takes most of
 its NAND2, NOR2 and NOR3 cells, so gates stand up to 47 um away.
+
+The top's D1, on the first front-end mapping's views, moved no cell and rerouted 2 nets, passed frozen, equivalence,
+rtl and the faults, read setup +83.9 / +204.0 / +274.0 ps and hold +20.9 / +10.3 / +7.2 ps at SS / TT / FF and
+98.26 mW, and failed only ``levels``, because the front end's report fails. Flat timing of D1 was not run. Neither D1
+run's figures were kept in ``runs/signoff.csv``, since the committed mapping differs from the one signed off.
 
 What failed or was left unchecked
 ---------------------------------
