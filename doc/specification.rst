@@ -1051,12 +1051,20 @@ every input tied high. Outputs are left open. Every gate, both ties and both tie
 ``dont_touch``, and every cell of a cluster is placed fixed. Repair would else give each tied input a
 tie cell of its own. With the nets held, each repair step reports the ties as left as they are.
 
-The flip-flop's D, SI and SE are on the tie-low net and QN is open. Its CLK is connected to the
-level's clock net (the net of port ``clk``) before the clock tree is built, so the tree builder takes
-it as a sink of the free-running tree, behind no clock gate. At the top the trunk then carries it with
-the top's other loads. The flip-flop is placed fixed but is not under ``dont_touch``, because a sink
-under ``dont_touch`` stops the tree builder. It is on no scan chain, and the scan trace counts it apart
-from the scan flops.
+The flip-flop's D, SI and SE are on the tie-low net and QN is open. In the partitions its CLK is
+connected to the level's clock net (the net of port ``clk``) before the clock tree is built, so the
+tree builder takes it as a sink of the free-running tree, behind no clock gate. The flip-flop is
+placed fixed but is not under ``dont_touch``, because a sink under ``dont_touch`` stops the tree
+builder. It is on no scan chain, and the scan trace counts it apart from the scan flops.
+
+At the top the flip-flops join the clock only after the tree is built. As sinks they drew 47 tree
+buffers into the channels and margins, where the top has no registers, and the top's registers
+then stood up to 34.7 ps from a slice's at FF, over the 30 ps bar of the hierarchy check. Each
+flip-flop is hung on the free-running leaf whose register pin lies nearest. One within 20 um of that
+pin joins the leaf directly, and one further away is fed by a chain of BUFx8 buffers that starts at
+the pin, with the buffers at most 75 um apart and none over a partition. The flip-flops then have no
+balanced arrival, which no path needs, since their data pins are tied and their outputs open. A
+later change that uses one retimes it against its new neighbours.
 
 .. list-table:: Names
    :header-rows: 1

@@ -334,6 +334,118 @@ if {$index > 0} {
   detailed_placement
 }
 
+# spare flip-flops, kept off the clock while the tree was built: each joins the free-running leaf
+# whose register pin lies nearest its own. Beyond spare_clock_reach (um) it is fed through a chain of
+# buffers that starts at that pin, so that the leaf takes no long wire, with the buffers
+# spare_clock_span (um) apart at most. It takes the shortest L-shaped way that crosses no more than
+# that span over the partitions, which have no rows for it, and a buffer that would fall on one
+# stands back at its edge
+proc over_blocks {x0 y0 x1 y1} {
+  set length 0
+  foreach box $::block_boxes {
+    lassign $box left bottom right top
+    set dx [expr {min(max($x0, $x1), $right) - max(min($x0, $x1), $left)}]
+    set dy [expr {min(max($y0, $y1), $top) - max(min($y0, $y1), $bottom)}]
+    if {$dx >= 0 && $dy >= 0} {
+      incr length [expr {max($dx, $dy)}]
+    }
+  }
+  return $length
+}
+
+proc on_block {x y} {
+  foreach box $::block_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the point at a given length along the way from a pin through a corner to the flip-flop
+proc along_way {way length} {
+  lassign $way x0 y0 x1 y1 x2 y2
+  set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= $first} {
+    set share [expr {$first == 0 ? 0.0 : double($length) / $first}]
+    return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+  }
+  set second [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set share [expr {double($length - $first) / $second}]
+  return [list [expr {round($x1 + ($x2 - $x1) * $share)}] [expr {round($y1 + ($y2 - $y1) * $share)}]]
+}
+
+if {[info exists spare_clock_reach]} {
+  set units [$block getDbUnitsPerMicron]
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set leaf_pins {}
+  foreach buffer [tree_buffers $clock_net] {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaf_pins $iterm
+      }
+    }
+  }
+
+  set chained 0
+  set chain_buffers 0
+  foreach flop $spare_flops {
+    set clock_pin [$flop findITerm CLK]
+    lassign [$clock_pin getAvgXY] - x y
+    set best {}
+    foreach iterm $leaf_pins {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      foreach way [list [list $pin_x $pin_y $pin_x $y $x $y] [list $pin_x $pin_y $x $pin_y $x $y]] {
+        lassign $way - - corner_x corner_y
+        set over [expr {[over_blocks $pin_x $pin_y $corner_x $corner_y] + [over_blocks $corner_x $corner_y $x $y]}]
+        set cost [list [expr {max(0, $over - $spare_clock_span * $units)}] $distance $over]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+            || ([lindex $cost 0] == [lindex $best 0 0] && $distance < [lindex $best 0 1])} {
+          set best [list $cost [$iterm getNet] $way]
+        }
+      }
+    }
+    lassign $best cost net way
+    lassign $cost - distance over
+    if {$distance > $spare_clock_reach * $units} {
+      set count [expr {int(ceil(double($distance) / ($spare_clock_span * $units)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        set length [expr {$distance * $step / $count}]
+        lassign [along_way $way $length] buffer_x buffer_y
+        while {$length > 0 && [on_block $buffer_x $buffer_y]} {
+          set length [expr {max(0, $length - $units)}]
+          lassign [along_way $way $length] buffer_x buffer_y
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $spare_clock_buffer] clock_spare_${chain_buffers}_buffer]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clock_spare_$chain_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        incr chain_buffers
+      }
+      puts [format "%s: %.1f um from the nearest leaf, %.1f um of it over partitions, %d buffers" [$flop getName] \
+        [expr {double($distance) / $units}] [expr {double($over) / $units}] $count]
+      incr chained
+    }
+    $clock_pin connect $net
+  }
+  puts [format "spare flip-flops: %d on leaves of the tree, %d behind %d buffers of their own" \
+    [expr {[llength $spare_flops] - $chained}] $chained $chain_buffers]
+  if {$chain_buffers > 0} {
+    detailed_placement
+  }
+}
+
 # partitions: the tree is lengthened at its root to the insertion that the top plans for
 estimate_parasitics -placement
 if {$clock_target ne ""} {

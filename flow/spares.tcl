@@ -271,6 +271,10 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 }
 set clock_net [$clock_port getNet]
 
+# a level may keep the flip-flops off the clock until the tree is built (spare_clock_reach), so
+# that the tree is balanced for the real sinks alone
+set spare_flops {}
+
 # grid points at the centres of equal tiles of the core, no larger than the pitch asked. A point's
 # cluster stays within its tile, as near the point as the free sites allow, and the point is
 # dropped where the tile has no room
@@ -323,7 +327,11 @@ for {set line 0} {$line < $lines} {incr line} {
           continue
         }
         if {$flop && [[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock_net
+          if {[info exists spare_clock_reach]} {
+            lappend spare_flops $inst
+          } else {
+            $iterm connect $clock_net
+          }
         } elseif {!$flop && $kind in $inputs_high} {
           $iterm connect $high
         } else {
