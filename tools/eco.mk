@@ -84,17 +84,19 @@ $(D1_BUILD)/$(1)/patch/cones.rpt: $(D1_SYNTH_BEFORE)/$(1)/netlist.v $(D1_SYNTH_A
 $(D1_BUILD)/$(1)/patch/taps.tsv: $(D1_BUILD)/$(1)/patch/cones.rpt $(D1_START)/$(1)/12_final.odb eco/d1.tcl \
 	eco/d1_settings.tcl $(D1_READS_$(1))
 	$$(call d1_run,$(1),eco/d1.tcl,ECO_STEP=survey,survey,$$@)
-$(D1_BUILD)/$(1)/patch/gates.tsv: $(D1_BUILD)/$(1)/patch/taps.tsv scripts/eco_map.py tools/eco_map.tcl
+$(D1_BUILD)/$(1)/patch/variants.tsv: $(D1_BUILD)/$(1)/patch/taps.tsv scripts/eco_map.py tools/eco_map.tcl
 	python3 scripts/eco_map.py --patch $$(@D) --module $(1)_patch --synth "$(SYNTH) tools/eco_map.tcl" \
 	  $(D1_LIBERTY:%=--liberty %) > $$(@D)/map.log 2>&1 || { cat $$(@D)/map.log; rm -f $$@; exit 1; }
 	@cat $$(@D)/map.log
-$(D1_BUILD)/$(1)/patch/assign.tsv: $(D1_BUILD)/$(1)/patch/gates.tsv scripts/eco_assign.py
-	python3 scripts/eco_assign.py --patch $$(@D) > $$(@D)/assign.log 2>&1 || { cat $$(@D)/assign.log; rm -f $$@; exit 1; }
+$(D1_BUILD)/$(1)/patch/assign.tsv: $(D1_BUILD)/$(1)/patch/variants.tsv scripts/eco_assign.py eco/d1_reach.tsv
+	python3 scripts/eco_assign.py --patch $$(@D) --reach eco/d1_reach.tsv > $$(@D)/assign.log 2>&1 \
+	  || { cat $$(@D)/assign.log; rm -f $$@; exit 1; }
 	@cat $$(@D)/assign.log
 $(D1_BUILD)/$(1)/12_final.odb: $(D1_BUILD)/$(1)/patch/assign.tsv $(D1_START)/$(1)/12_final.odb eco/d1.tcl \
 	eco/d1_settings.tcl flow/common.tcl flow/$(1).tcl constraints/c0/$(1).sdc $(D1_READS_$(1))
 	$$(call d1_run,$(1),eco/d1.tcl,CORNERS="$(PNR_CORNERS)",d1,$$@)
 	@cat $(D1_BUILD)/$(1)/reports/patch.rpt
+	@echo "touched nets over the transition report limit:"; cat $(D1_BUILD)/$(1)/reports/slew_over.tsv
 $(D1_BUILD)/$(1)/final.gds: $(D1_BUILD)/$(1)/12_final.odb flow/gds.py \
 	$(if $(filter rmi_top,$(1)),$(PNR_PARTITIONS:%=$(D1_BUILD)/%/final.gds))
 	$$(call pnr_gds,$(1),$(D1_BUILD))
