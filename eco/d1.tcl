@@ -169,6 +169,7 @@ proc port_taps {port_name} {
     error "no net on port $port_name"
   }
   set taps {}
+  set weak {}
   set queue [list [list [$port getNet] 1]]
   set seen [dict create]
   while {[llength $queue] > 0} {
@@ -178,7 +179,6 @@ proc port_taps {port_name} {
       continue
     }
     dict set seen [$net getName] 1
-    set logic {}
     set places {}
     set driver ""
     foreach iterm [$net getITerms] {
@@ -197,18 +197,35 @@ proc port_taps {port_name} {
         lappend queue [list [$output getNet] $sense]
       } elseif {[regexp $::tap_inverters $master] && [$output getNet] ne "NULL"} {
         lappend queue [list [$output getNet] [expr {-$sense}]]
-      } else {
-        lappend logic [pin_place $iterm]
       }
     }
-    # a level may keep branches off nets that a delay cell drives, and off the port's own net
-    if {[info exists ::tap_skip_drivers]} {
-      if {$driver ne "" && ![regexp $::tap_skip_drivers $driver]} {
-        lappend taps [list $net $sense $places]
-      }
-    } elseif {[llength $logic] > 0} {
-      lappend taps [list $net $sense $logic]
+    # the port's own net stays whole, since sign-off wants a buffer between a port and the logic
+    if {$driver eq ""} {
+      continue
     }
+    if {[regexp $::tap_skip_drivers $driver]} {
+      lappend weak [list $net $sense $places]
+    } else {
+      lappend taps [list $net $sense $places]
+    }
+  }
+  set ::skipped_taps $weak
+
+  # a port whose every net is driven by a skipped cell is tapped on the shortest of those nets, since
+  # a weak driver has the least wire to spare
+  if {[llength $taps] == 0 && [llength $weak] > 0} {
+    puts "survey: $port_name has only nets behind skipped drivers"
+    set shortest {}
+    foreach tap $weak {
+      set places [lindex $tap 2]
+      set xs [lmap place $places {lindex $place 0}]
+      set ys [lmap place $places {lindex $place 1}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$shortest eq "" || $span < [lindex $shortest 0]} {
+        set shortest [list $span $tap]
+      }
+    }
+    set taps [list [lindex $shortest 1]]
   }
   if {[llength $taps] == 0} {
     error "port $port_name reaches no logic"
@@ -218,7 +235,7 @@ proc port_taps {port_name} {
 
 if {$survey} {
   set channel [open $patch/taps.tsv w]
-  puts $channel "port\tnet\tsense\tdistance_um\tx_um\ty_um"
+  puts $channel "port\tnet\tsense\tdistance_um\tx_um\ty_um\tdriver\tx0_um\ty0_um\tx1_um\ty1_um"
   foreach row $ports {
     if {[dict get $row direction] ne "input"} {
       continue
@@ -241,6 +258,14 @@ if {$survey} {
           set cost [expr {$reach + ($sense < 0 ? $tap_sense_reach * $units : 0)}]
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $sense $reach]
+          }
+        }
+        # the net that a changed register reads now keeps its hold buffers in the patch's path
+        set own_nets [lmap output $reaches {[[dict get $loads $output] getNet] getName}]
+        foreach tap [concat [port_taps [dict get $row name]] $::skipped_taps] {
+          lassign $tap net sense places
+          if {$tap_own_input && [$net getName] in $own_nets} {
+            set best [list 0 $net $sense [tcl::mathfunc::min {*}[lmap place $places {distance $place $target}]]]
           }
         }
         lassign $best - net sense reach
@@ -269,18 +294,31 @@ if {$survey} {
     if {$net eq "NULL"} {
       error "patch input [dict get $row port] ([dict get $row name]) has no net"
     }
-    # the net's pin nearest the registers, where the new branch will leave it
+    # the net's pin nearest the registers, where the new branch will leave it, the driver, and the
+    # pins' box, since the new branch adds to the wire that the driver has
     set near $target
     set best_gap -1
+    set driver -
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       set place [pin_place $iterm]
       if {$best_gap < 0 || [distance $place $target] < $best_gap} {
         set best_gap [distance $place $target]
         set near $place
       }
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+      lappend xs [lindex $place 0]
+      lappend ys [lindex $place 1]
     }
     set fields [list [dict get $row port] [$net getName] [expr {$sense > 0 ? "+" : "-"}] [micron $reach] \
-      [micron [lindex $near 0]] [micron [lindex $near 1]]]
+      [micron [lindex $near 0]] [micron [lindex $near 1]] $driver]
+    foreach value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {
+      lappend fields [micron $value]
+    }
     puts $channel [join $fields "\t"]
   }
   close $channel
@@ -530,11 +568,37 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/r
 report_design_area >> $build/reports/final_summary.rpt
 report_cell_usage >> $build/reports/final_summary.rpt
 
-# the patch's own paths, to the changed registers
 proc sta_pin {iterm} {
   set name [string map {\\ {}} [[$iterm getInst] getName]]
   get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]/[[$iterm getMTerm] getName]
 }
+
+# touched nets whose transition at a reader passes the report limit
+set channel [open $build/reports/slew_over.tsv w]
+puts $channel "net\tdriver\tslew_ps\tpin"
+dict for {name net} $touched {
+  set driver -
+  set worst 0.0
+  set worst_pin -
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst > $slew_report} {
+    puts $channel [format "%s\t%s\t%.1f\t%s" $name $driver $worst $worst_pin]
+  }
+}
+close $channel
+
+# the patch's own paths, to the changed registers
 proc worst {file} {
   set channel [open $file]
   set text [read $channel]

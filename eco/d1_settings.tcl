@@ -12,14 +12,24 @@ set tap_inverters {^(INV|CKINV)}
 # a tap of the leaf's own sense is preferred over an inverted one up to this much nearer (um),
 # since an inverted tap may cost the patch a gate
 set tap_sense_reach 5.0
-# a hold buffer cannot drive a long branch within the 90 ps transition limit: the first D1 front end
-# tapped the nets behind them and read 681 pins over it at SS, worst 355.7 ps (run r019). Taps are
-# taken on the nets of the port buffers, repeaters and inverters ahead of the hold buffers, and the
-# patch's own gates stand in for the delay that those buffers gave
-set tap_skip_drivers {^HB}
+# the first D1 front end tapped the nets behind the hold buffers and read 681 pins over the 90 ps
+# limit at SS, worst 355.7 ps (run r019). On that layout a new branch of 10 to 20 um read up to 106 to
+# 148 ps behind a hold buffer and up to 92 ps behind an INVx1, against 40 ps behind an INVx2 and 26 ps
+# behind a BUFx2. These drivers are skipped wherever a port offers another, and elsewhere the
+# nearest tap to the registers is taken
+set tap_skip_drivers {^(HB|INVx1_|INVxp)}
+# a changed register's own bit reaches it through one patch gate, fewer than its hold margin needs
+# (-3.0 ps at FF on the extraction). That input is taken from the net that the register reads,
+# behind its hold buffers, which then drive the patch
+set tap_own_input 1
 
 # routing
 # DRT-1231 can stop the router on nets that the change did not touch; their wires are then taken
 # up too and the route runs again, at most this many times
 set route_attempts 3
 set report_paths 20
+
+# report
+# touched nets whose readers see more than this transition (ps) are listed after the route, below the
+# 90 ps limit to leave room for sign-off's own extraction
+set slew_report 85.0

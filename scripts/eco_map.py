@@ -58,10 +58,6 @@ def count_masters(netlist, allowed):
     return counts
 
 
-def shortage(counts, free):
-    return {master: count - free[master] for master, count in counts.items() if count > free[master]}
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", type=pathlib.Path, required=True)
@@ -76,8 +72,7 @@ def main():
     outputs = [row["port"] for row in ports if row["direction"] == "output"]
     report = []
     if not outputs:
-        (patch / "gates.tsv").write_text("gate\tmaster\tpins\tdepth\treaches\n")
-        (patch / "outputs.tsv").write_text("port\tnet\n")
+        (patch / "variants.tsv").write_text("variant\toutput\tgate\tmaster\tpins\tdepth\n")
         (patch / "map.rpt").write_text("no register changes, no patch\n")
         print("eco_map: no register changes, no patch")
         return
@@ -101,19 +96,22 @@ def main():
                      if count > 0 and master in cells and not cells[master].sequential)
     if not masters:
         stop("the level holds no free spare gate")
+    # a free buffer master may drive an output, so that a cone may stand further from its register
+    buffers = [(master, cells[master].inputs[0], next(iter(cells[master].outputs))) for master in masters
+               if len(cells[master].inputs) == 1 and len(cells[master].outputs) == 1
+               and next(iter(cells[master].outputs.values())) is not None
+               and next(iter(cells[master].outputs.values())).tokens == cells[master].inputs][:1]
     wrapper = patch / "patch_taps.v"
     write_wrapper(wrapper, arguments.module, ports, senses)
     sources = [patch / "patch_logic.v", wrapper]
 
-    # map on every master the level holds. Where one runs short, map again without one of the masters
-    # that the mapping used, then without two, and so on, one round further than the first that
-    # fits. Of the mappings that fit, the one that takes the smallest share of any master's spares is
-    # kept, since a master used up leaves the last gates far from their registers
+    # map on every master the level holds, then again without each master that a mapping used, one
+    # master more each round. The lanes' cones are disjoint, so the assignment may take each output's
+    # cone from any of these mappings and spread the masters over the spares near each register
     attempt = 0
     tried = set()
     round_sets = [tuple(masters)]
-    fitting = []
-    last_round = arguments.max_drops
+    mapped_sets = []
     for drops in range(arguments.max_drops + 1):
         next_sets = []
         for trial in round_sets:
@@ -121,7 +119,7 @@ def main():
                 continue
             tried.add(trial)
             left_out = sorted(set(masters) - set(trial))
-            label = f"map {attempt}" + (f" without {', '.join(left_out)}" if left_out else f" on {len(trial)} masters")
+            label = f"map_{attempt}" + (f" without {', '.join(left_out)}" if left_out else f" on {len(trial)} masters")
             folder = patch / f"map_{attempt}"
             mapped = map_once(arguments, folder, list(trial), sources)
             attempt += 1
@@ -129,106 +127,130 @@ def main():
                 report.append(f"{label}: no mapping")
                 continue
             counts = count_masters(eco_cones.Netlist(mapped, f"{arguments.module}_taps"), trial)
-            short = shortage(counts, free)
-            share = max(count / free[master] for master, count in counts.items())
-            report.append(f"{label}: {sum(counts.values())} gates, at most {share:.0%} of a master's spares" + (
-                ", short of " + ", ".join(f"{master} {count}" for master, count in sorted(short.items()))
-                if short else ""))
-            if not short:
-                fitting.append((share, sum(counts.values()), attempt, trial, mapped, counts))
+            report.append(f"{label}: {sum(counts.values())} gates, " + ", ".join(
+                f"{master} {count}" for master, count in sorted(counts.items())))
+            mapped_sets.append((folder.name, mapped))
             if len(trial) > 1:
                 next_sets += [tuple(name for name in trial if name != used) for used in sorted(counts)]
-        if fitting and drops >= last_round:
-            break
-        if fitting:
-            last_round = min(last_round, drops + 1)
         round_sets = next_sets
-    if not fitting:
+    if not mapped_sets:
         (patch / "map.rpt").write_text("\n".join(report) + "\n")
-        stop(f"the patch does not fit the spares that the level holds, see {patch / 'map.rpt'}")
-    _, _, _, masters, mapped, counts = min(fitting)
-    report.append(f"kept: {mapped.parent.name} on {', '.join(masters)}")
+        stop(f"no mapping of the patch onto the level's spares, see {patch / 'map.rpt'}")
 
-    # the mapped netlist must compute the patch through the taps' senses
+    # every mapping must compute the patch through the taps' senses
     original = eco_cones.Design(eco_cones.Netlist(patch / "patch.v", arguments.module), cells, {})
-    result = eco_cones.Design(eco_cones.Netlist(mapped, f"{arguments.module}_taps"), cells, {})
     roots = [f"port {port}" for port in outputs]
-    wrong, by_table, by_signature = eco_cones.compare(original, result, roots, senses)
-    if wrong:
-        stop(f"{mapped} differs from the patch at {', '.join(root for root, _ in wrong[:8])}")
-    report.append(f"checked against the patch: {by_table} outputs by truth table, {by_signature} by random vectors")
+    variants = []
+    for label, mapped in mapped_sets:
+        result = eco_cones.Design(eco_cones.Netlist(mapped, f"{arguments.module}_taps"), cells, {})
+        wrong, by_table, by_signature = eco_cones.compare(original, result, roots, senses)
+        if wrong:
+            stop(f"{mapped} differs from the patch at {', '.join(root for root, _ in wrong[:8])}")
+        cones, shared = output_cones(result.netlist, cells, outputs, label)
+        if shared:
+            report.append(f"{label}: {shared} gates serve several outputs, so its cones are not taken apart")
+            continue
+        report.append(f"{label}: checked, {by_table} outputs by truth table, {by_signature} by random vectors")
+        variants += cones
+        for buffer in buffers:
+            variants += buffered(cones, label, buffer)
+    if not variants:
+        stop("no mapping whose outputs have cones of their own")
 
-    # gates with their patch nets: the ports keep their names, inner nets are numbered
-    netlist = result.netlist
+    with open(patch / "variants.tsv", "w") as handle:
+        handle.write("variant\toutput\tgate\tmaster\tpins\tdepth\n")
+        for row in variants:
+            handle.write("\t".join(str(row[key]) for key in ("variant", "output", "gate", "master", "pins", "depth")) + "\n")
+    inverted = sum(1 for sense in senses.values() if sense < 0)
+    report.append(f"taps: {len(senses)}, {inverted} of them inverted")
+    report.append(f"cone variants: {len({(row['variant'], row['output']) for row in variants})} for {len(outputs)} outputs")
+    (patch / "map.rpt").write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+def buffered(cones, label, buffer):
+    master, input_pin, output_pin = buffer
+    copy_label = f"{label}b"
+    rows = []
+    depth = {}
+    for row in cones:
+        output = row["output"]
+        pins = re.sub(rf"={re.escape(label)}_n", f"={copy_label}_n", row["pins"])
+        pins = re.sub(rf"={re.escape(output)}(?=,|$)", f"={copy_label}_{output}_buffered", pins)
+        rows.append({"variant": copy_label, "output": output, "gate": copy_label + row["gate"][len(label):],
+                     "master": row["master"], "pins": pins, "depth": row["depth"] + 1})
+        depth[output] = 0
+    for output in sorted(depth, key=eco_cones.natural):
+        rows.append({"variant": copy_label, "output": output, "gate": f"{copy_label}_{output}_buffer",
+                     "master": master, "pins": f"{input_pin}={copy_label}_{output}_buffered,{output_pin}={output}",
+                     "depth": 0})
+    return rows
+
+
+# each output's gates in one mapping, with the patch nets named apart per mapping: the ports keep
+# their names and inner nets take the mapping's label
+def output_cones(netlist, cells, outputs, label):
     alias = dict(netlist.assigns)
 
     def resolve(net):
         seen = set()
         while net in alias:
             if net in seen:
-                stop(f"{mapped}: assigns in a loop at {net}")
+                stop(f"{netlist.path}: assigns in a loop at {net}")
             seen.add(net)
             net = alias[net]
         if net.startswith("1'b"):
-            stop(f"{mapped}: a patch net is held constant")
+            stop(f"{netlist.path}: a patch net is held constant")
         return net
 
     port_names = set(netlist.ports)
-    inner = sorted({resolve(bits[0]) for _, _, pins in netlist.instances for bits in pins.values() if bits}
-                   - port_names, key=eco_cones.natural)
-    names = {net: f"n{index}" for index, net in enumerate(inner)}
-    names.update({port: port for port in port_names})
-    readers = collections.defaultdict(list)
+    instances = {name: (master, pins) for name, master, pins in netlist.instances}
     driven = {}
-    for name, master, pins in netlist.instances:
-        cell = cells[master]
+    for name, (master, pins) in instances.items():
         for pin, bits in pins.items():
             if not bits:
-                stop(f"{mapped}: {name}/{pin} is open")
-            if pin in cell.outputs:
+                stop(f"{netlist.path}: {name}/{pin} is open")
+            if pin in cells[master].outputs:
                 driven[resolve(bits[0])] = name
-            else:
-                readers[resolve(bits[0])].append(name)
-    output_nets = {port: resolve(port) for port in outputs}
+    inner = sorted({resolve(bits[0]) for _, pins in instances.values() for bits in pins.values()} - port_names,
+                   key=eco_cones.natural)
+    names = {net: f"{label}_n{index}" for index, net in enumerate(inner)}
+    names.update({port: port for port in port_names})
 
-    # depth from the registers, and the outputs that each gate feeds
+    owner = {}
     depth = {}
-    reaches = collections.defaultdict(set)
-    frontier = [(driven[net], 0, port) for port, net in output_nets.items() if net in driven]
-    instances = {name: (master, pins) for name, master, pins in netlist.instances}
-    while frontier:
-        gate, level, port = frontier.pop()
-        if port in reaches[gate] and depth.get(gate, level) <= level:
-            continue
-        reaches[gate].add(port)
-        depth[gate] = min(depth.get(gate, level), level)
-        master, pins = instances[gate]
-        for pin, bits in pins.items():
-            net = resolve(bits[0])
-            if pin not in cells[master].outputs and net in driven:
-                frontier.append((driven[net], level + 1, port))
-    unused = set(instances) - set(depth)
+    shared = 0
+    for port in outputs:
+        net = resolve(port)
+        if net not in driven:
+            stop(f"{netlist.path}: output {port} has no driver")
+        if names[net] != port:
+            stop(f"{netlist.path}: output {port} is joined to another net")
+        frontier = [(driven[net], 0)]
+        while frontier:
+            gate, level = frontier.pop()
+            if owner.get(gate, port) != port:
+                shared += 1
+                continue
+            if gate in owner and depth[gate] <= level:
+                continue
+            owner[gate] = port
+            depth[gate] = level
+            master, pins = instances[gate]
+            for pin, bits in pins.items():
+                source = resolve(bits[0])
+                if pin not in cells[master].outputs and source in driven:
+                    frontier.append((driven[source], level + 1))
+    unused = set(instances) - set(owner)
     if unused:
-        stop(f"{mapped}: gates that feed no output: {', '.join(sorted(unused)[:8])}")
-
-    with open(patch / "gates.tsv", "w") as handle:
-        handle.write("gate\tmaster\tpins\tdepth\treaches\n")
-        for name in sorted(instances, key=lambda gate: (depth[gate], eco_cones.natural(gate))):
-            master, pins = instances[name]
-            connections = ",".join(f"{pin}={names[resolve(bits[0])]}" for pin, bits in sorted(pins.items()))
-            ordered = ",".join(sorted(reaches[name], key=eco_cones.natural))
-            handle.write(f"{re.sub(r'[^A-Za-z0-9_]', '_', name)}\t{master}\t{connections}\t{depth[name]}\t{ordered}\n")
-    with open(patch / "outputs.tsv", "w") as handle:
-        handle.write("port\tnet\n")
-        for port, net in output_nets.items():
-            handle.write(f"{port}\t{names[net]}\n")
-
-    inverted = sum(1 for sense in senses.values() if sense < 0)
-    report.append(f"taps: {len(senses)}, {inverted} of them inverted")
-    report.append("gates by master (used of free):")
-    report += [f"  {master} {count} of {free[master]}" for master, count in sorted(counts.items())]
-    (patch / "map.rpt").write_text("\n".join(report) + "\n")
-    print("\n".join(report))
+        stop(f"{netlist.path}: gates that feed no output: {', '.join(sorted(unused)[:8])}")
+    rows = []
+    for gate in sorted(instances, key=lambda name: (eco_cones.natural(owner[name]), depth[name], eco_cones.natural(name))):
+        master, pins = instances[gate]
+        connections = ",".join(f"{pin}={names[resolve(bits[0])]}" for pin, bits in sorted(pins.items()))
+        rows.append({"variant": label, "output": owner[gate], "gate": f"{label}_{re.sub(r'[^A-Za-z0-9_]', '_', gate)}",
+                     "master": master, "pins": connections, "depth": depth[gate]})
+    return rows, shared
 
 
 if __name__ == "__main__":
