@@ -287,10 +287,11 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
        metal-only change or misses hold on the new paths.
      - serious
      - The change stops on any added, moved or resized cell. Inputs are
-       tapped ahead of the hold buffers, on nets that a port buffer, repeater
-       or inverter drives, and the patch's slack is reported on the
-       extraction. Long branches still break the transition limit (run r019),
-       which is open.
+       tapped ahead of the hold buffers, on nets that a buffer or an inverter
+       of x2 or more drives, except a changed register's own bit, which keeps
+       its hold buffers. Each patch net is weighed against its driver's reach,
+       and the route lists every touched net over 85 ps. Nine pins still break
+       the transition limit (run r020), which is open in ``signoff/pending``.
      - sign-off's ``frozen`` (base layers, pins, pin order, outline and clock
        tree held against D0), ``slack`` and ``routing`` on D1;
        ``check-d1-slices``, ``check-d1-lef``

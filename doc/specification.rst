@@ -1213,37 +1213,55 @@ D1's synthesis builds with D0's choices, so that its registers keep D0's names a
 polarities. ``scripts/eco_cones.py`` compares the next-state function of every
 register of D1's netlist with D0's, over the same leaves (input ports, register
 outputs and the revision cells), and writes the changed registers' cones as a
-patch. Synthesis maps the patch onto the spare masters alone
-(``scripts/eco_map.py``), and maps again without a master that the level holds
-too few of. ``scripts/eco_assign.py`` gives each gate a free spare of its master,
-keeping the farthest gate of each changed register as near it as the free spares
-allow. The inputs are tapped on the nets of the port buffers, repeaters and
-inverters ahead of the hold buffers, since a hold buffer's delay cell cannot
-drive a long branch within the 90 ps limit, and the patch's own gates stand in
-for the hold buffers' delay. ``eco/d1.tcl`` then rewires the
-spares, the changed registers' inputs and the revision bits on D0's routed
-database, takes up the wires of every touched net and routes them again. It
-stops if a cell was added, moved or resized.
+patch.
+
+The patch's inputs are tapped on D0's nets. A lane's bits reach its result
+register from the ``rdx_data`` ports through port buffers, repeaters, an inverter
+and hold buffers, and each net on the way is a candidate. The layout survey lists
+them with their drivers and pins, and ``scripts/eco_taps.py`` takes for each input
+the net that a branch to its register lengthens least against its driver's reach
+(``eco/d1_reach.tsv``). Nets behind a hold buffer or an x1 inverter are taken only
+where a port offers nothing else, because those cells cannot drive a new branch
+within the 90 ps limit. The one exception is the register's own bit: it reaches the
+register through a single patch gate, so it is taken from the net that the
+register reads today, behind its hold buffers, which then drive the patch gate
+alone and keep that bit's delay.
+
+Synthesis maps the patch onto the spare masters alone (``scripts/eco_map.py``),
+and again without each master that a mapping used, one master more each round,
+up to three. The 64 lanes' cones share no gate, so each lane may take its cone
+from any mapping, and from each mapping with a spare BUFx2 added in front of the
+register. ``scripts/eco_assign.py`` chooses a cone and a spare for each gate. It
+weighs every patch net by its half perimeter against the reach of its driver
+(``eco/d1_reach.tsv``, read from the transition of the first D1 layouts), and
+lets the lanes negotiate the spares: a lane pays for a spare that another holds
+and for one that was contested before, until no spare is shared, and the
+costliest lanes then try their neighbours' spares in pairs. ``eco/d1.tcl`` then
+rewires the spares, the changed registers' inputs and the revision bits on D0's
+routed database, takes up the wires of every touched net and routes them again.
+It stops if a cell was added, moved or resized.
 
 Sign-off of D1 uses its own configurations, whose frozen table holds base
 layers, pins, pin order, outline and clock tree against D0's layout with no
 exception, and whose equivalence reference is D1's synthesis.
 
-The change is not yet clean. The 64 lanes need 384 to 442 spare gates, which is a
-third of the front end's spares but most of its NAND2, NOR2 and NOR3 cells, so
-many gates stand 20 to 47 um from the registers that they feed. Branches of that
-length, on the spares' x1 drives and on the nets that they tap, break the 90 ps
-transition limit (run r019). The remedy is to use the buffer-capable spares
-(BUFx2, and AO22, XOR2 and XNOR2 with tied inputs) as repeaters on the longest
-branches, and to keep each lane's gates in as few clusters as the free spares
-allow.
+The change takes 470 of the front end's 1,311 spares (163 NOR2, 115 NAND2, 88 INV,
+51 NOR3, 34 NAND3 and 19 BUFx2) and rewires 534 cells. It is not clean. Sign-off reads
+9 pins over the 90 ps transition limit at SS, worst 110.9 ps (run r020), on three
+kinds of net: a changed register's own bit behind its hold buffer where no cluster
+lies near that register, ports whose every net is weak or already long
+(``rdx_data[286]`` enters through a hold buffer), and the crowded top edge of the
+result registers, where the lanes need more spares than the nearby clusters hold.
+The first two need a repeater where the layout has no spare cell, and the third
+more spares near the result registers than the even grid gives. The item is open
+in ``signoff/pending``.
 
 .. figure:: images/d1_frontend_changed.png
    :width: 100%
    :alt: D1's front end with the changed nets in yellow and the clusters whose spares it uses ringed in magenta
 
-   D1's front end after the change, over its layout dimmed. The 896 nets in yellow are those whose
-   pins differ from D0's: the patch's 384 new nets, and 512 nets of D0 that gained or lost a pin (the
-   taps and the former inputs of the 64 changed registers). The clusters' 130 tie nets, which only
-   lose the pins of the spares taken, are left out. The 384 spare cells that the change uses are
-   magenta, and the 66 clusters that hold them are ringed.
+   D1's front end after the change, over its layout dimmed (run r020). The 982 nets in yellow are those
+   whose pins differ from D0's: the patch's 470 new nets, and 512 nets of D0 that gained or lost a pin
+   (the taps and the former inputs of the 64 changed registers). The clusters' 117 tie nets, which only
+   lose the pins of the spares taken, are left out. The 470 spare cells that the change uses are
+   magenta, and the 61 clusters that hold them are ringed.

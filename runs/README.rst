@@ -571,3 +571,36 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 57,667
      - 8,111
+   * - `r020 <r020-d0-clock-d1-mapping.rst>`_
+     - 53cc990
+     - rmi_top D0
+     - SIGNOFF PASS, trial
+     - +75.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 16,546
+     - 2,051
+   * - `r020 <r020-d0-clock-d1-mapping.rst>`_
+     - 755650e
+     - rmi_frontend D1
+     - SIGNOFF FAIL, electrical (9 pins)
+     - +29.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 57,667
+     - 8,111
+   * - `r020 <r020-d0-clock-d1-mapping.rst>`_
+     - 755650e
+     - rmi_top D1
+     - SIGNOFF FAIL, levels
+     - +75.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 16,546
+     - 2,051

@@ -72,6 +72,24 @@ rmi_frontend_d0,setup_slack_ns,0.030709
 rmi_frontend_d0,synth_cells,40579
 rmi_frontend_d0,timed_endpoints,32176
 rmi_frontend_d0,wire_length_um,537416
+rmi_frontend_d1,bench_activity_from_ns,578
+rmi_frontend_d1,bench_activity_to_ns,7961
+rmi_frontend_d1,bench_cycles,8265
+rmi_frontend_d1,bench_peak_llrs_per_cycle,64
+rmi_frontend_d1,bench_read_latency_cycles,7
+rmi_frontend_d1,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_d1,cell_area_um2,8110.82
+rmi_frontend_d1,core_area_um2,16004.6
+rmi_frontend_d1,die_area_um2,16420.9
+rmi_frontend_d1,excepted_endpoints,0
+rmi_frontend_d1,exceptions,2
+rmi_frontend_d1,hold_slack_ns,0.004628
+rmi_frontend_d1,period_ns,1
+rmi_frontend_d1,power_mw,16.0941
+rmi_frontend_d1,setup_slack_ns,0.029473
+rmi_frontend_d1,synth_cells,40976
+rmi_frontend_d1,timed_endpoints,32176
+rmi_frontend_d1,wire_length_um,547310
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
@@ -209,16 +227,35 @@ rmi_top_d0,bench_cycles,8265
 rmi_top_d0,bench_peak_llrs_per_cycle,64
 rmi_top_d0,bench_read_latency_cycles,7
 rmi_top_d0,bench_sustained_llrs_per_cycle,58.16
-rmi_top_d0,cell_area_um2,2061.47
+rmi_top_d0,cell_area_um2,2050.59
 rmi_top_d0,core_area_um2,90190.2
 rmi_top_d0,die_area_um2,90845.6
 rmi_top_d0,excepted_endpoints,1530
 rmi_top_d0,exceptions,9
-rmi_top_d0,hold_slack_ns,0.007186
+rmi_top_d0,hold_slack_ns,0.005634
 rmi_top_d0,max_delays_ns,1
 rmi_top_d0,period_ns,1
-rmi_top_d0,power_mw,98.129
-rmi_top_d0,setup_slack_ns,0.085057
+rmi_top_d0,power_mw,98.0386
+rmi_top_d0,setup_slack_ns,0.07583
 rmi_top_d0,synth_cells,5694
 rmi_top_d0,timed_endpoints,17452
-rmi_top_d0,wire_length_um,443356
+rmi_top_d0,wire_length_um,442907
+rmi_top_d1,bench_activity_from_ns,578
+rmi_top_d1,bench_activity_to_ns,7961
+rmi_top_d1,bench_cycles,8265
+rmi_top_d1,bench_peak_llrs_per_cycle,64
+rmi_top_d1,bench_read_latency_cycles,7
+rmi_top_d1,bench_sustained_llrs_per_cycle,58.16
+rmi_top_d1,cell_area_um2,2050.59
+rmi_top_d1,core_area_um2,90190.2
+rmi_top_d1,die_area_um2,90845.6
+rmi_top_d1,excepted_endpoints,1530
+rmi_top_d1,exceptions,9
+rmi_top_d1,hold_slack_ns,0.005634
+rmi_top_d1,max_delays_ns,1
+rmi_top_d1,period_ns,1
+rmi_top_d1,power_mw,98.1311
+rmi_top_d1,setup_slack_ns,0.075522
+rmi_top_d1,synth_cells,5680
+rmi_top_d1,timed_endpoints,17452
+rmi_top_d1,wire_length_um,442907
