@@ -1252,9 +1252,11 @@ kinds of net: a changed register's own bit behind its hold buffer where no clust
 lies near that register, ports whose every net is weak or already long
 (``rdx_data[286]`` enters through a hold buffer), and the crowded top edge of the
 result registers, where the lanes need more spares than the nearby clusters hold.
-The first two need a repeater where the layout has no spare cell, and the third
-more spares near the result registers than the even grid gives. The item is open
-in ``signoff/pending``.
+The weak nets would need a repeater where the layout has no spare cell. The own
+bit could instead be taken ahead of its hold buffers, with a spare buffer in its
+lane carrying the hold, which the placement does not yet weigh. The crowded edge
+needs more spares near the result registers than the even grid gives. The item is
+open in ``signoff/pending``.
 
 .. figure:: images/d1_frontend_changed.png
    :width: 100%

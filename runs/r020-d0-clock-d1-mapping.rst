@@ -183,14 +183,14 @@ The nine pins of the signed-off trial sit on three kinds of net, and the other t
 - Ports whose every net is weak or already long. ``rdx_data[286]`` enters through an HB2xp67 that already drives
   17 um to an INVx1, and its branch read 107.7 to 125.7 ps in the other trials. ``spare_34_nor2_1/B`` (99.5 ps)
   hangs on a BUFx3 port-buffer net that runs from the port to its register.
-- The crowded top edge of the result registers. Five pins (up to 95.4 ps) lie on clusters 55 and 56, where the
-  lanes of that edge take more NOR2 and NAND2 spares than the nearby clusters hold, so that some of their gates
-  stand 20 to 30 um from their taps.
+- The crowded top edge of the result registers. Five pins (up to 95.4 ps) lie on clusters 55 and 56, which hold
+  17 gates of lanes 23, 26, 27 and 28 between them.
 
 Some lanes also stand far from their ports: ``res_data[224]`` (lane 28) is at (143, 47) um and its bits arrive at
-(188, 1) um, 91 um apart, more than a tap's reach and one spare BUFx2's together. The first two kinds need a
-repeater where D0 has no spare cell, and the third needs more spares near the result registers than the plan's
-even grid gives. The spare plan was fixed before the change and is not reshaped for it.
+(188, 1) um, 91 um apart, more than a tap's reach and one spare BUFx2's together. The weak and long nets would need a
+repeater where D0 has no spare cell. The own bit could instead be taken ahead of its hold buffers, with a spare
+BUFx2 in its lane carrying the hold, which the placement does not yet weigh; that is the next attempt. The crowded
+edge needs more spares near the result registers than the plan's even grid gives. The spare plan was fixed before the change and is not reshaped for it.
 
 The committed scripts rebuild the signed-off layout exactly: ``make eco-d1`` from the committed files gave a
 ``final.def`` equal to the one signed off (digest 40b3c12e).
@@ -207,6 +207,15 @@ tie cells, moved no cell and rerouted 2 nets::
 Frozen, equivalence, rtl and the four faults passed. Setup is +75.5 / +199.2 / +271.4 ps and hold +20.1 / +10.1 /
 +5.6 ps at SS / TT / FF, and power 98.13 mW for the design. The three D1 sign-off runs and the new D0 top wrote their
 figures to ``runs/signoff.csv`` (``--record``).
+
+``make checks-d1`` read the D1 hierarchy (D0's slice, D1's front end and top) flat on sign-off's parasitics:
+setup +29.5 ps at SS and hold +2.1 ps at FF in mode func (+174.2 ps and +19.0 ps at SS in mode shift), and the
+hierarchy-clock check's worst pair 15.8 ps at FF. Its targets check passed every D1 target that it measures::
+
+   ok   d1_setup           rmi_frontend: setup slack at SS +29.5 ps, D1 limit +20 ps
+   ok   d1_setup           flat hierarchy: setup slack at SS +29.5 ps, D1 limit +20 ps
+   ok   d1_hold            rmi_frontend: hold slack at FF +4.6 ps, D1 limit +0 ps
+   ok   d1_hold            flat hierarchy: hold slack at FF +2.1 ps, D1 limit +0 ps
 
 What failed or was left unchecked
 ---------------------------------
