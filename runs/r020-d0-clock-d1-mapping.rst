@@ -217,6 +217,12 @@ hierarchy-clock check's worst pair 15.8 ps at FF. Its targets check passed every
    ok   d1_hold            rmi_frontend: hold slack at FF +4.6 ps, D1 limit +0 ps
    ok   d1_hold            flat hierarchy: hold slack at FF +2.1 ps, D1 limit +0 ps
 
+The other checks of ``make checks-d1`` passed as well: scan trace, clock slew at every level and corner, four-state
+runs on the RTL and the routed netlists, outline and pins, the retimed lists and the spares. ``check-d1-slices`` and
+``check-d1-lef`` were stopped inside that run, because in the working build their prerequisites would have started
+D0's front end again from its final stage (its stage digests changed with the clock-tree scripts). Run on their own
+with D0's files held, both passed: the top's slice views and the front end's LEF are D0's, byte for byte.
+
 What failed or was left unchecked
 ---------------------------------
 
