@@ -55,10 +55,14 @@ module rmi_apb_regs
   localparam logic [11:0] ID               = 12'h038;
 
   localparam logic [31:0]      ID_VALUE          = 32'h524D_4901;
+`ifdef RMI_REVISION_E0
+  localparam logic [7:0]       REVISION_VALUE    = 8'h03;
+`else
 `ifdef RMI_REVISION_D1
   localparam logic [7:0]       REVISION_VALUE    = 8'h02;
 `else
   localparam logic [7:0]       REVISION_VALUE    = 8'h01;
+`endif
 `endif
   localparam logic [LLR_W-1:0] FILLER_VALUE_INIT = 8'h7F;
 

@@ -47,14 +47,23 @@ module rmi_fe_config (
     FINISH
   } state_t;
 
+`ifdef RMI_REVISION_E0
+  // the new set is built beside the pending set and replaces it whole at the
+  // edge that samples cfg_done, so a START finds one set or the other complete
+`else
   // the pending set is built in place: it is taken two cycles after cfg_load,
   // so a START accepted before then still finds the previous set whole, and
   // busy holds cmd_ready low until the new set is complete
+`endif
   state_t state;
   logic   load_delay;
   logic   load_now;
 
+`ifdef RMI_REVISION_E0
+  // set being built
+`else
   // pending set as committed
+`endif
   logic [19:0] set_e;
   logic [3:0]  set_qm;
   logic [14:0] set_k0;
@@ -79,6 +88,23 @@ module rmi_fe_config (
   logic [14:0] q;
   logic [2:0]  row;
 
+`ifdef RMI_REVISION_E0
+  // rows of the set being built, each as its q and whether q lies before the filler
+  logic [7:0][14:0] build_q;
+  logic [7:0]       build_before;
+  logic [7:0][6:0]  build_last_lengths;
+
+  // pending set
+  logic [7:0][14:0] pending_q;
+  logic [7:0]       pending_before;
+  logic [14:0]      pending_fstart;
+  logic [14:0]      pending_flen;
+  logic [7:0]       pending_fvalue;
+  logic [15:0]      pending_nprime;
+  logic [16:0]      pending_fend;
+  logic             pending_jump;
+
+`endif
   assign busy = load_delay || load_now || (state != IDLE);
 
   // qm decode
@@ -97,6 +123,72 @@ module rmi_fe_config (
 
   assign has_jump = (set_flen != 16'd0) && (fend < {1'b0, set_ncb});
 
+`ifdef RMI_REVISION_E0
+  logic set_legal;
+
+  assign set_legal = (|set_qm_select)
+                  && (set_e != 20'd0)
+                  && (e_remainder == 4'd0)
+                  && (set_ncb != 16'd0)
+                  && (set_ncb <= 16'd32768)
+                  && ({1'b0, set_k0} < set_ncb)
+                  && (fend <= {1'b0, set_ncb})
+                  && (set_flen < set_ncb);
+
+  // start_small leads the rest by one edge, because the front end reads it in
+  // the cycle before a START that reads the others
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_small <= 1'b1;
+    end else if (state == FINISH) begin
+      start_small <= beats < 15'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_legal <= 1'b0;
+      pending_beats <= 15'd0;
+      pending_last_llrs <= 7'd0;
+      pending_qm_select <= 5'd0;
+      pending_fstart <= 15'd0;
+      pending_flen <= 15'd0;
+      pending_fvalue <= 8'd0;
+      pending_nprime <= 16'd0;
+      pending_fend <= 17'd0;
+      pending_jump <= 1'b0;
+    end else if (cfg_done) begin
+      pending_legal <= set_legal;
+      pending_beats <= beats;
+      pending_last_llrs <= tail_llrs;
+      pending_qm_select <= set_qm_select;
+      pending_fstart <= set_fstart;
+      pending_flen <= set_flen[14:0];
+      pending_fvalue <= set_fvalue;
+      pending_nprime <= nprime;
+      pending_fend <= fend;
+      pending_jump <= has_jump;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_done) begin
+      pending_q <= build_q;
+      pending_before <= build_before;
+      pending_last_lengths <= build_last_lengths;
+    end
+  end
+
+  // row starts of the pending set
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      pending_row_position[j] = pending_before[j] ? pending_q[j] : pending_q[j] + pending_flen;
+      pending_row_below[j] = pending_jump && pending_before[j];
+      pending_row_distance[j] = pending_row_below[j] ? {1'b0, pending_fstart} - {1'b0, pending_q[j]}
+                                                     : pending_nprime - {1'b0, pending_q[j]};
+    end
+  end
+`else
   assign pending_legal = (|set_qm_select)
                       && (set_e != 20'd0)
                       && (e_remainder == 4'd0)
@@ -110,6 +202,7 @@ module rmi_fe_config (
   assign pending_last_llrs = tail_llrs;
   assign pending_qm_select = set_qm_select;
   assign start_small = beats < 15'd2;
+`endif
 
   // division steps
   logic [4:0]  row_trial;
@@ -340,10 +433,16 @@ module rmi_fe_config (
         end
       end
       ROWS: begin
+`ifdef RMI_REVISION_E0
+        build_q[row] <= q;
+        build_before[row] <= row_below;
+        build_last_lengths[row] <= row_next_last_length;
+`else
         pending_row_position[row] <= row_next_position;
         pending_row_distance[row] <= row_next_distance;
         pending_row_below[row] <= row_next_below;
         pending_last_lengths[row] <= row_next_last_length;
+`endif
         q <= q_next;
         row <= row + 3'd1;
       end
@@ -353,6 +452,34 @@ module rmi_fe_config (
   end
 
   // active set
+`ifdef RMI_REVISION_E0
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      qm_select <= 5'd0;
+      last_llrs <= 7'd0;
+      fill_start <= 15'd0;
+      fill_end <= 16'd0;
+      fill_value <= 8'd0;
+    end else if (start) begin
+      qm_select <= pending_qm_select;
+      last_llrs <= pending_last_llrs;
+      fill_start <= pending_fstart;
+      fill_end <= (pending_fend > 17'd32768) ? 16'd32768 : pending_fend[15:0];
+      fill_value <= pending_fvalue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_lengths <= pending_last_lengths;
+      filler_position <= pending_fend[14:0];
+      filler_distance <= pending_nprime - {1'b0, pending_fstart};
+      wrap_below <= pending_jump && (pending_fstart != 15'd0);
+      wrap_position <= (pending_jump && (pending_fstart == 15'd0)) ? pending_flen : 15'd0;
+      wrap_distance <= (pending_jump && (pending_fstart != 15'd0)) ? {1'b0, pending_fstart} : pending_nprime;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       qm_select <= 5'd0;
@@ -379,5 +506,6 @@ module rmi_fe_config (
       wrap_distance <= (has_jump && (set_fstart != 15'd0)) ? {1'b0, set_fstart} : nprime;
     end
   end
+`endif
 
 endmodule

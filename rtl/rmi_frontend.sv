@@ -458,11 +458,19 @@ module rmi_frontend (
   // cmd_ready must be low after every edge that takes a beat, and opd_ready
   // after a START that opens a block too short for a second beat, so opd_valid
   // and cmd_valid each reach one of these registers through two gates
+`ifdef RMI_REVISION_E0
+  assign opd_ready_next = reset_n
+                       && (left_now > {14'd0, opd_ready})
+                       && !skid_next
+                       && !(cmd_valid && cmd_ready && start_small && (cmd_op == rmi_pkg::OP_START));
+  assign cmd_ready_next = reset_n && pipeline_empty && !(opd_valid && opd_ready);
+`else
   assign opd_ready_next = reset_n
                        && (left_now > {14'd0, opd_ready})
                        && !skid_next
                        && !(cmd_valid && cmd_ready && start_small);
   assign cmd_ready_next = reset_n && pipeline_empty && !config_busy && !(opd_valid && opd_ready);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,7 +10,11 @@ module rmi_sat_counter
 
   // the clear waits until the last saturations of the previous block, whose
   // writes reached their srams before start, have passed the sum stages
+`ifdef RMI_REVISION_E0
+  localparam int CLEAR_DELAY = 5;
+`else
   localparam int CLEAR_DELAY = 4;
+`endif
 
   logic [7:0]             pair_low;
   logic [7:0]             pair_high;

@@ -46,7 +46,11 @@ module rmi_status_cdc (
     .q   (request_sync)
   );
 
+`ifdef RMI_REVISION_E0
+  assign capture = rst_n && request_sync && !acknowledge;
+`else
   assign capture = request_sync && !acknowledge;
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
