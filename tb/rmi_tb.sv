@@ -19,7 +19,9 @@ module rmi_tb;
   localparam logic [11:0] REG_CONFLICTS = 12'h030;
   localparam logic [11:0] REG_SATS      = 12'h034;
   localparam logic [11:0] REG_ID        = 12'h038;
-`ifdef RMI_REVISION_D1
+`ifdef RMI_REVISION_E0
+  localparam logic [31:0] ID_VALUE      = 32'h524D_4903;
+`elsif RMI_REVISION_D1
   localparam logic [31:0] ID_VALUE      = 32'h524D_4902;
 `else
   localparam logic [31:0] ID_VALUE      = 32'h524D_4901;
@@ -149,6 +151,9 @@ module rmi_tb;
   int unsigned last_beat_edge = 0;
   int unsigned last_cmd_edge = 0;
   int unsigned start_edge = 0;
+  bit          start_ready_seen = 1;
+  int unsigned start_ready_edge = 0;
+  int unsigned first_beat_edge = 0;
   int          blocks_done = 0;
   int unsigned block_end_edge[int];
   int          stall_cycles = 0;
@@ -369,6 +374,12 @@ module rmi_tb;
           end
         end
 
+        // first edge after a START at which a beat could be taken
+        if (!start_ready_seen && opd_ready === 1'b1 && cycle > start_edge) begin
+          start_ready_seen = 1;
+          start_ready_edge = cycle;
+        end
+
         open_before = model.open;
         if (opd_ready === 1'b1 && !open_before)
           fail("opd_ready high with no block open");
@@ -409,6 +420,7 @@ module rmi_tb;
         OP_START: begin
           void'(model.start(cmd_arg[0]));
           start_edge = cycle;
+          start_ready_seen = 0;
           stall_cycles = 0;
         end
         OP_READ: begin
@@ -432,6 +444,8 @@ module rmi_tb;
       int  result;
       bit  dropping = model.dropping;
       llrs = model.open ? llrs_in_beat(model.active, model.beat_index) : 0;
+      if (model.open && model.beat_index == 0)
+        first_beat_edge = cycle;
       result = model.beat(opd_data);
       if (result < 0) begin
         fail("beat accepted with no block open");
@@ -1065,6 +1079,11 @@ module rmi_tb;
       "random":     begin watchdog_ns = 400000.0; bench.test_random(); end
       "extremes":   begin watchdog_ns = 100000.0; bench.test_extremes(); end
       "xprop":      begin watchdog_ns = 50000.0; bench.test_xprop(); end
+`ifdef RMI_REVISION_E0
+      "e0_rules":   begin watchdog_ns = 400000.0; bench.test_e0_rules(); end
+`else
+      "e0_rules":   bench.fail("test e0_rules checks rules of stepping E0 and does not apply to this revision");
+`endif
       default:      bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.wait_reads();

@@ -98,8 +98,120 @@
       return make_set(e, qm, k0, ncb, fstart, flen, fvalue);
     endfunction
 
-    // mixed workload: a beat every cycle, START at the first cycle allowed and
-    // the whole buffer read from the first cycle after each block's last beat
+    // throughput pass: each block counts from the cycle after the previous
+    // block's last accepted beat, where its START is offered, to its own last
+    // accepted beat. A commit may begin only once the START is taken and lasts
+    // longer than many blocks, so the beats wait until the next set is pending
+    // and the delay of the first beat is taken off the count. The count is the
+    // same as with beats offered from the START's cycle, because opd_ready does
+    // not depend on opd_valid until a beat is taken.
+    task workload_throughput(code_set_t sets[$], bit clears[$], output longint cycles, output longint llrs);
+      int     committed = 1;
+      int     started = 0;
+      longint cycle_sum = 0;
+      longint llr_sum = 0;
+
+      fork
+        // commands and operands
+        begin
+          foreach (sets[i]) begin
+            int unsigned offered;
+            if (committed <= i)
+              fail($sformatf("bench fault: the set of workload block %0d is not pending when its START is due", i));
+            while (committed <= i)
+              tick();
+            align();
+            offered = cycle;
+            if (i + 1 < sets.size()) begin
+              start_block(clears[i]);
+              command_idle();
+              started = i + 1;
+              while (committed <= i + 1)
+                tick();
+              stream(beats_of(sets[i]), 0, LLR_SMALL);
+            end else
+              fork
+                begin
+                  start_block(clears[i]);
+                  command_idle();
+                end
+                stream(beats_of(sets[i]), 0, LLR_SMALL);
+              join
+            cycle_sum += last_beat_edge - offered - (first_beat_edge - start_ready_edge);
+            llr_sum += sets[i].e;
+          end
+        end
+
+        // next set: registers written ahead, COMMIT once the block before it has started
+        begin
+          for (int i = 1; i < sets.size(); i++) begin
+            for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+              if (cfg_regs[addr[4:2]] !== set_field(sets[i], addr))
+                apb_write(addr, set_field(sets[i], addr));
+            while (started < i)
+              ptick();
+            apb_write(REG_CTRL, 32'h1);
+            held = sets[i];
+            held_valid = 1;
+            apb_wait_commit();
+            committed = i + 1;
+          end
+        end
+      join
+      cycles = cycle_sum;
+      llrs = llr_sum;
+    endtask
+
+    // READ pass: a beat every cycle, START at the first cycle allowed and the
+    // whole buffer read from the first cycle after each block's last beat
+    task workload_reads(code_set_t sets[$], bit clears[$]);
+      int committed = 1;
+      int started = 0;
+      int done_before = blocks_done;
+
+      fork
+        // operands
+        begin
+          bit taken;
+          foreach (sets[i]) begin
+            for (int number = 0; number < beats_of(sets[i]); number++) begin
+              beat(make_beat(LLR_SMALL), taken, 20000);
+              if (!taken) begin
+                fail($sformatf("workload block %0d beat %0d not accepted", i, number));
+                break;
+              end
+            end
+          end
+          beat_idle();
+        end
+
+        // commands
+        begin
+          foreach (sets[i]) begin
+            while (committed <= i)
+              tick();
+            start_block(clears[i]);
+            started = i + 1;
+            command_idle();
+            while (blocks_done - done_before <= i)
+              tick();
+            read_buffer(sets[i]);
+          end
+        end
+
+        // next set committed while the current block streams
+        begin
+          for (int i = 1; i < sets.size(); i++) begin
+            while (started < i)
+              ptick();
+            commit(sets[i]);
+            committed = i + 1;
+          end
+        end
+      join
+      wait_reads();
+    endtask
+
     task test_workload();
       code_set_t sets[$];
       bit        clears[$];
@@ -108,10 +220,8 @@
       code_set_t row;
       bit        clear;
       bit        ok;
-      int        committed = 0;
-      int        started = 0;
-      longint    llrs = 0;
-      longint    cycles = 0;
+      longint    llrs;
+      longint    cycles;
       real       sustained;
       code_set_t last;
 
@@ -139,69 +249,27 @@
         return;
       end
       note($sformatf("workload of %0d blocks", sets.size()));
+      last = sets[sets.size() - 1];
 
       power_up(0);
       commit(sets[0]);
-      committed = 1;
-      figure("activity_from_ns", $sformatf("%0.0f", $realtime));
-
-      fork
-        // operands
-        begin
-          bit taken;
-          foreach (sets[i]) begin
-            for (int number = 0; number < beats_of(sets[i]); number++) begin
-              beat(make_beat(LLR_SMALL), taken, 20000);
-              if (!taken) begin
-                fail($sformatf("workload block %0d beat %0d not accepted", i, number));
-                break;
-              end
-            end
-          end
-          beat_idle();
-        end
-
-        // commands
-        begin
-          foreach (sets[i]) begin
-            int unsigned offered;
-            while (committed <= i)
-              tick();
-            align();
-            offered = cycle;
-            start_block(clears[i]);
-            started = i + 1;
-            command_idle();
-            while (blocks_done <= i)
-              tick();
-            cycles += last_beat_edge - offered;
-            llrs += sets[i].e;
-            read_buffer(sets[i]);
-          end
-        end
-
-        // next set committed while the current block streams
-        begin
-          for (int i = 1; i < sets.size(); i++) begin
-            while (started < i)
-              ptick();
-            commit(sets[i]);
-            committed = i + 1;
-          end
-        end
-      join
-      wait_reads();
-      figure("activity_to_ns", $sformatf("%0.0f", $realtime));
-
+      workload_throughput(sets, clears, cycles, llrs);
       sustained = real'(llrs) / real'(cycles);
       figure("sustained_llrs_per_cycle", $sformatf("%0.2f", sustained));
+      note($sformatf("sustained throughput: %0d LLRs in %0d cycles", llrs, cycles));
       if (sustained < 56.0)
         fail($sformatf("sustained %0.2f LLRs per cycle, below 56", sustained));
+      read_buffer(last);
+      wait_reads();
+
+      commit(sets[0]);
+      figure("activity_from_ns", $sformatf("%0.0f", $realtime));
+      workload_reads(sets, clears);
+      figure("activity_to_ns", $sformatf("%0.0f", $realtime));
       if (max_latency > LATENCY_LIMIT)
         fail($sformatf("read latency %0d cycles, above %0d", max_latency, LATENCY_LIMIT));
 
       // last block's status and counters
-      last = sets[sets.size() - 1];
       check_counters(last.e, beats_of(last));
       expect_status(0, 0, 0);
       check_stalls();
@@ -1836,4 +1904,248 @@
       command_idle();
       snapshot_wait();
       expect_status(0, 1, 0);
+    endtask
+
+    // READs back to back from the first one offered, giving the edges that
+    // accepted the first and the last
+    task read_stream(input int count, output int unsigned first, output int unsigned last);
+      for (int i = 0; i < count; i++) begin
+        read(rand32() % WORDS);
+        if (i == 0)
+          first = last_cmd_edge;
+      end
+      last = last_cmd_edge;
+      command_idle();
+    endtask
+
+    // 300 READs back to back through a commit, and again after a core reset
+    // that resends the held set
+    task reads_through_commit();
+      code_set_t first = make_set(2400, 2, 96, 3000, 1000, 100, 8'h3C);
+      code_set_t second = make_set(1920, 2, 40, 3000, 1000, 100, 8'hC5);
+      int unsigned first_read;
+      int unsigned last_read;
+      int unsigned commit_edge;
+
+      commit(first);
+      run_block(first, 1, 0, LLR_SMALL);
+
+      fork
+        read_stream(300, first_read, last_read);
+        begin
+          tick(10);
+          for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+            if (cfg_regs[addr[4:2]] !== set_field(second, addr))
+              apb_write(addr, set_field(second, addr));
+          apb_write(REG_CTRL, 32'h1);
+          held = second;
+          held_valid = 1;
+          commit_edge = cycle;
+        end
+      join
+      wait_reads();
+      apb_wait_commit();
+      note($sformatf("READs accepted from cycle %0d to %0d, COMMIT written at cycle %0d", first_read, last_read, commit_edge));
+      if (commit_edge + 30 > last_read)
+        fail($sformatf("bench fault: COMMIT written at cycle %0d, too late for READs that ended at cycle %0d",
+                       commit_edge, last_read));
+      if (last_read - first_read + 1 != 300)
+        fail($sformatf("300 READs through a commit accepted in %0d cycles, expected 300", last_read - first_read + 1));
+
+      core_reset();
+      read_stream(300, first_read, last_read);
+      wait_reads();
+      apb_wait_commit();
+      if (last_read - first_read + 1 != 300)
+        fail($sformatf("300 READs after a core reset with a set held accepted in %0d cycles, expected 300",
+                       last_read - first_read + 1));
+
+      // the set taken beside the READs is whole
+      run_block(second, 1, 0, LLR_SMALL);
+    endtask
+
+    // READs back to back in an open block that has stopped, with a pending set
+    // of one beat and of two, and the block's next beat offered from the cycle
+    // after the first READ
+    task operands_beside_reads();
+      code_set_t open_set = make_set(12800, 4, 0, 32768, 0, 0, 8'h7F);
+      code_set_t pending_sets[2];
+      int unsigned offered;
+      int unsigned beat_edge;
+      bit taken;
+
+      pending_sets[0] = make_set(6, 2, 0, 600, 0, 0, 8'h7F);
+      pending_sets[1] = make_set(128, 2, 0, 600, 0, 0, 8'h7F);
+      foreach (pending_sets[i]) begin
+        commit(open_set);
+        start_block(1);
+        command_idle();
+        stream(20, 0, LLR_SMALL);
+        commit(pending_sets[i]);
+        tick(20);
+        read(rand32() % WORDS);
+        offered = cycle;
+        fork
+          begin
+            for (int k = 1; k < 40; k++)
+              read(rand32() % WORDS);
+            command_idle();
+          end
+          begin
+            beat(make_beat(LLR_SMALL), taken);
+            beat_edge = last_beat_edge;
+            stream(beats_of(open_set) - 21, 0, LLR_SMALL, 21);
+          end
+        join
+        if (!taken)
+          fail("beat offered beside the READs never taken");
+        else if (beat_edge != offered + 1)
+          fail($sformatf("beat offered beside back-to-back READs with a %0d-beat set pending taken %0d edges after its offer, expected 1",
+                         beats_of(pending_sets[i]), beat_edge - offered));
+        wait_reads();
+        read_buffer(open_set);
+        wait_reads();
+      end
+    endtask
+
+    // a block whose additions all land on position 0 and saturate, then the
+    // START of a block of zeros at the first cycle allowed
+    task saturation_after_start();
+      code_set_t saturating = make_set(608, 2, 0, 58, 1, 57, 8'h7F);
+      code_set_t zeros = make_set(64, 1, 16384, 32768, 0, 0, 8'h7F);
+      int blocks = 96;
+      int leaks = 0;
+      logic [31:0] data;
+      bit taken;
+
+      for (int block = 0; block < blocks; block++) begin
+        commit(saturating);
+        start_block(1);
+        command_idle();
+        fork
+          stream(beats_of(saturating), 0, LLR_FULL);
+          commit(zeros);
+        join
+        fork
+          begin
+            start_block(1);
+            command_idle();
+          end
+          begin
+            beat('0, taken);
+            beat_idle();
+          end
+        join
+        if (!taken)
+          fail("beat of zeros not accepted");
+        ptick(14);
+        apb_read(REG_SATS, data);
+        if (data != 32'd0) begin
+          if (leaks == 0)
+            fail($sformatf("SAT_EVENTS %0d for a block of zeros started after a saturating block, expected 0", data));
+          leaks++;
+        end
+        apb_expect(REG_LLRS, 32'd64);
+        apb_expect(REG_BEATS, 32'd1);
+        apb_expect(REG_CONFLICTS, 32'd0);
+      end
+      note($sformatf("%0d of %0d blocks of zeros counted a saturation", leaks, blocks));
+    endtask
+
+    // status reads through a 2 us core reset, each reset started at another
+    // clk edge after a pclk edge, must return the snapshot from before it
+    task status_in_core_reset();
+      code_set_t s = make_set(1280, 2, 0, 4000, 300, 40, 8'h7F);
+      int resets = 40;
+      int stale = 0;
+      logic [31:0] data;
+
+      commit(s);
+      for (int offset = 0; offset < resets; offset++) begin
+        realtime reset_at;
+        bit wrong;
+        wrong = 0;
+        run_block(s, 1, 0, LLR_SMALL, 0);
+        command(2'd3, 16'h0);
+        command_idle();
+        check_counters(s.e, beats_of(s));
+        expect_status(0, 1, 0);
+        @(posedge pclk);
+        tick(offset);
+        reset_at = $realtime;
+        fork
+          core_reset(2000.0);
+          begin
+            ptick(5);
+            while ($realtime < reset_at + 1850.0) begin
+              apb_read(REG_BEATS, data);
+              if (data != 32'(beats_of(s)) && !wrong && stale == 0)
+                fail($sformatf("BEAT_COUNT %0d during a core reset, expected %0d from before it", data, beats_of(s)));
+              wrong |= data != 32'(beats_of(s));
+              apb_read(REG_LLRS, data);
+              if (data != 32'(s.e) && !wrong && stale == 0)
+                fail($sformatf("LLR_COUNT %0d during a core reset, expected %0d from before it", data, s.e));
+              wrong |= data != 32'(s.e);
+              apb_read(REG_STATUS, data);
+              if (data[3:0] != 4'hA && !wrong && stale == 0)
+                fail($sformatf("STATUS 0x%0h during a core reset, expected 0xa (core_reset, and err_cmd from before it)",
+                               data[3:0]));
+              wrong |= data[3:0] != 4'hA;
+            end
+          end
+        join
+        if (wrong)
+          stale++;
+        apb_wait_commit();
+        snapshot_wait();
+        apb_expect(REG_STATUS, 32'h0, 32'hF);
+        apb_expect(REG_LLRS, 32'h0);
+        apb_expect(REG_BEATS, 32'h0);
+      end
+      note($sformatf("%0d of %0d core resets read counts other than those from before the reset", stale, resets));
+    endtask
+
+    // rejected sets whose filler range ends above 65,535, and one below, after
+    // a core reset so that every word reads the clear pattern
+    task rejected_filler_end();
+      code_set_t sets[4];
+
+      sets[0] = make_set(128, 4, 0, 70, 32767, 65535, 8'h5A);
+      sets[1] = make_set(128, 4, 0, 70, 32767, 32769, 8'h5A);
+      sets[2] = make_set(128, 4, 0, 70, 100, 65500, 8'h5A);
+      sets[3] = make_set(128, 4, 0, 70, 30000, 5000, 8'h5A);
+      core_reset();
+      apb_wait_commit();
+      foreach (sets[i]) begin
+        if (set_legal(sets[i]))
+          fail($sformatf("bench fault: %s is legal", set_text(sets[i])));
+        commit(sets[i]);
+        start_block(1);
+        command_idle();
+        stream(beats_of(sets[i]), 0, LLR_FULL);
+        expect_no_beat(20);
+        read(4095);
+        if (int'(sets[i].fstart) / 8 != 4095)
+          read(int'(sets[i].fstart) / 8);
+        command_idle();
+        wait_reads();
+        snapshot_wait();
+        expect_status(0, 0, 1);
+      end
+    endtask
+
+    // rules that stepping E0 mends, the rejected filler end last because its
+    // failures fill the log
+    task test_e0_rules();
+      power_up(0);
+      reads_through_commit();
+      note("READs through a commit done");
+      operands_beside_reads();
+      note("operand beats beside READs done");
+      saturation_after_start();
+      note("SAT_EVENTS after a START done");
+      status_in_core_reset();
+      note("status reads in a core reset done");
+      rejected_filler_end();
+      note("rejected filler end done");
     endtask
