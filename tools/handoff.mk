@@ -36,13 +36,20 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call handoff_level,d0,$(D0_BUILD),constra
 $(eval $(call handoff_level,d1,$(D0_BUILD),constraints/c0,rmi_slice))
 $(foreach level,rmi_frontend rmi_top,$(eval $(call handoff_level,d1,$(D1_BUILD),constraints/c0,$(level))))
 
-# C0's and D0's layouts come from makes of their own, which run first
+# E0 lays out the front end and the top afresh, and its top holds D0's slices too
+$(eval $(call handoff_level,e0,$(D0_BUILD),constraints/c0,rmi_slice))
+$(foreach level,rmi_frontend rmi_top,$(eval $(call handoff_level,e0,$(E0_BUILD),constraints/c0,$(level))))
+
+# C0's, D0's and E0's layouts come from makes of their own, which run first
 ifneq ($(PNR_BUILD),$(C0_BUILD))
 $(foreach level,$(PNR_LEVELS),$(C0_BUILD)/$(level)/final.gds $(C0_BUILD)/$(level)/12_final.odb): | layout-c0
 endif
 ifneq ($(PNR_BUILD),$(D0_BUILD))
 $(foreach level,$(PNR_LEVELS),$(D0_BUILD)/$(level)/final.gds $(D0_BUILD)/$(level)/12_final.odb): | layout-d0
 endif
+ifneq ($(PNR_BUILD),$(E0_BUILD))
+$(foreach level,rmi_frontend rmi_top,$(E0_BUILD)/$(level)/final.gds $(E0_BUILD)/$(level)/12_final.odb): | layout-e0
+endif
 
-handoff: $(foreach revision,a0 b0 c0 d0 d1,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
+handoff: $(foreach revision,a0 b0 c0 d0 d1 e0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
 .PHONY: handoff

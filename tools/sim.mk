@@ -105,3 +105,24 @@ sim-extremes-bad:
 	grep -q 'APB read 0x038: 0x524d4901, expected 0x524d4902' $(SIM_BUILD)/d1_bad.log
 	grep -q 'got -128, expected -127\.\.-127' $(SIM_BUILD)/d1_bad.log
 	@echo "sim-extremes-bad: $$(grep '^BENCH ' $(SIM_BUILD)/d1_bad.log | tail -n 1)"
+
+# The bench with E0's expectations against D1's RTL must fail in +test=e0_rules on each of the five
+# rules that E0 mends. The define reaches the bench alone, as in sim-extremes-bad.
+SIM_E0_BAD_FILES = $(SIM_RTL) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v tests/cases/e0_expectations.sv \
+	tb/rmi_ref_pkg.sv tb/rmi_tb.sv
+
+.PHONY: sim-e0-bad
+sim-e0-bad:
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_E0_BAD_FILES) > $(SIM_BUILD)/e0_bad_files.f
+	$(SIM) sim -f $(SIM_BUILD)/e0_bad_files.f -Itb --top rmi_tb --threads $(SIM_THREADS) -DRMI_REVISION_CELLS \
+	  -DRMI_REVISION_D1 --seed $(SIM_SEED) +test=e0_rules +period_ns=1.0 > $(SIM_BUILD)/e0_bad.log 2>&1 || true
+	grep '^BENCH ' $(SIM_BUILD)/e0_bad.log | tail -n 1 | grep -q '^BENCH FAIL' || \
+	  { tail -n 5 $(SIM_BUILD)/e0_bad.log; exit 1; }
+	grep -m 1 -E '300 READs through a commit accepted in [0-9]+ cycles, expected 300' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -E '300 READs after a core reset with a set held accepted in [0-9]+ cycles, expected 300' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -E 'with a 1-beat set pending taken [0-9]+ edges after its offer, expected 1' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -E 'SAT_EVENTS [0-9]+ for a block of zeros started after a saturating block, expected 0' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -E 'BEAT_COUNT [0-9]+ during a core reset, expected 20 from before it' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -F 'READ w 4095 lane 7 (position 32767): got 0, expected 90..90' $(SIM_BUILD)/e0_bad.log
+	@echo "sim-e0-bad: $$(grep '^BENCH ' $(SIM_BUILD)/e0_bad.log | tail -n 1)"

@@ -1,8 +1,8 @@
 # synthesis and equivalence of each level, with SYNTH and EQUIV from tools.mk
 SYNTH_LEVELS := rmi_slice rmi_frontend rmi_top
 SYNTH_DIR := build/synth
-synth_lower = $(subst C,c,$(subst D,d,$(1)))
-SYNTH_REVISION := $(or $(strip $(foreach revision,C0 D0 D1,$(if $(filter %_$(call synth_lower,$(revision)),$(SYNTH_DIR)),$(revision)))),A0)
+synth_lower = $(subst C,c,$(subst D,d,$(subst E,e,$(1))))
+SYNTH_REVISION := $(or $(strip $(foreach revision,C0 D0 D1 E0,$(if $(filter %_$(call synth_lower,$(revision)),$(SYNTH_DIR)),$(revision)))),A0)
 SYNTH_RTL ?= $(wildcard rtl/*.sv)
 SYNTH_SOURCES = $(filter %_pkg.sv,$(SYNTH_RTL)) $(filter-out %_pkg.sv,$(SYNTH_RTL))
 SRAM_LIB := macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64_tt.lib
@@ -32,7 +32,7 @@ synth_run = SYNTH_REVISION=$(SYNTH_REVISION) SYNTH_LIKE=$(3) $(SYNTH) tools/synt
 	|| { tail -20 $(2)/synth.log; rm -f $(2)/netlist.v; exit 1; }
 
 # the later steppings keep their registers as C0 does
-SYNTH_FREE_POLARITY := $(filter C0 D0 D1,$(SYNTH_REVISION))
+SYNTH_FREE_POLARITY := $(filter C0 D0 D1 E0,$(SYNTH_REVISION))
 ifeq ($(SYNTH_REVISION),A0)
 else ifneq ($(SYNTH_FREE_POLARITY),)
 ifeq ($(SYNTH_DIR),build/synth)

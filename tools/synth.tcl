@@ -28,7 +28,7 @@ if {$revision eq "A0"} {
   set_register_policy keep
   set_keep_registers
   set_design_rules -same_polarity -keep_macros
-} elseif {$revision in {C0 D0 D1}} {
+} elseif {$revision in {C0 D0 D1 E0}} {
   # C0 lets a register store its complement, so that fewer flip-flops need an inverter behind QN. The
   # second pass follows the polarities of SYNTH_LIKE
   set_register_policy free
@@ -58,15 +58,19 @@ if {$revision eq "A0"} {
 set sources [lsearch -all -inline -not -glob $sources */rmi_clock_gate.sv]
 lappend sources $root/tools/rmi_clock_gate.v
 
-# D0 takes the revision field of ID from pairs of tie cells, and D1 adds its read-out change
+# D0 takes the revision field of ID from pairs of tie cells, D1 adds its read-out change, and E0
+# carries D1's change with its own mends
 set defines {}
-if {$revision in {D0 D1}} {
+if {$revision in {D0 D1 E0}} {
   set sources [lsearch -all -inline -not -glob $sources */rmi_revision_cell.sv]
   lappend sources $root/tools/rmi_revision_cell.v
   lappend defines -define RMI_REVISION_CELLS
 }
-if {$revision eq "D1"} {
+if {$revision in {D1 E0}} {
   lappend defines -define RMI_REVISION_D1
+}
+if {$revision eq "E0"} {
+  lappend defines -define RMI_REVISION_E0
 }
 
 # hardened partitions are black boxes at the top
@@ -78,7 +82,7 @@ read_rtl -top $top {*}$boxes {*}$defines {*}$sources
 
 # the top's reset registers are copies on purpose, one beside each partition's pins, and C0 would
 # join them. Each is named on its own, since a list of all of them would not hold them apart
-if {$revision in {C0 D0 D1} && $top eq "rmi_top"} {
+if {$revision in {C0 D0 D1 E0} && $top eq "rmi_top"} {
   foreach register {frontend_rst_n core_rst_n slice_rst_n[0] slice_rst_n[1] slice_rst_n[2] slice_rst_n[3]} {
     set_dont_touch [get_cells "u_reset_ctrl.$register*"]
   }
@@ -86,7 +90,7 @@ if {$revision in {C0 D0 D1} && $top eq "rmi_top"} {
 
 # C0 gates the clocks of the top's holding registers in the clock-domain crossings and the APB read
 # data, which load seldom and else hold through a multiplexer whose loop needs an inverter behind QN
-if {$revision in {C0 D0 D1} && $top eq "rmi_top"} {
+if {$revision in {C0 D0 D1 E0} && $top eq "rmi_top"} {
   set_clock_gating -cells ICGx1_ASAP7_75t_L u_status_cdc.* u_config_cdc.* u_apb_regs.prdata*
 }
 
@@ -103,7 +107,7 @@ set_clock_latency 0 [all_clocks]
 synthesize -effort medium -stages $out/stages {*}$options
 
 write_netlist $out/netlist.v
-if {$revision in {C0 D0 D1}} {
+if {$revision in {C0 D0 D1 E0}} {
   report_choices > $out/choices.txt
 }
 write_register_record $out/registers.tsv
