@@ -51,5 +51,5 @@ ifneq ($(PNR_BUILD),$(E0_BUILD))
 $(foreach level,rmi_frontend rmi_top,$(E0_BUILD)/$(level)/final.gds $(E0_BUILD)/$(level)/12_final.odb): | layout-e0
 endif
 
-handoff: $(foreach revision,a0 b0 c0 d0 d1 e0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
+handoff: $(foreach revision,a0 b0 c0 d0 e0,$(foreach level,$(PNR_LEVELS),$(HANDOFF_BUILD)/$(revision)/$(level).done))
 .PHONY: handoff
