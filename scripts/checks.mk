@@ -15,9 +15,9 @@ REVISION ?= A0
 # the layouts that the checks read: A0's, or another revision's for checks-b0 and the others
 LAYOUT_BUILD ?= $(PNR_BUILD)
 
-# D1 lays out the front end and the top again on D0's, and its top holds D0's slices, so the
-# checks read the slice's layout and sign-off runs from D0
-ifeq ($(REVISION),D1)
+# D1 changes the front end and the top of D0's, and E0 lays them out afresh, and the tops of both hold
+# D0's slices, so the checks read the slice's layout and sign-off runs from D0
+ifneq ($(filter D1 E0,$(REVISION)),)
 LAYOUT_BUILD_rmi_slice = $(D0_BUILD)
 SIGNOFF_CONFIG_rmi_slice = rmi_slice_d0
 else
@@ -55,7 +55,7 @@ check_open_run = { $(1); } > $(2) 2>&1; status=$$?; grep -v -E '$(CHECK_NOISE)' 
 	check-four-state check-four-state-bad check-b0-freeze check-b0-freeze-bad
 
 # every check runs to its end and reports, even after another has failed. The B0 checks compare
-# B0 with A0 and run in checks-b0 only, the spare cells stand in D0 and D1 alone, and checks-bad
+# B0 with A0 and run in checks-b0 only, the spare cells stand from D0 on, and checks-bad
 # shows every check failing once
 CHECKS = check-scan-shift check-clock-slew check-hierarchy-clock check-flat-timing check-targets check-four-state \
 	check-release-layouts check-top-outline check-retimed
@@ -64,7 +64,7 @@ CHECKS_D0 = check-spares
 CHECKS_D1 = check-d1-slices check-d1-lef
 CHECKS_BAD = $(addsuffix -bad,$(CHECKS) $(CHECKS_B0) $(CHECKS_D0) $(CHECKS_D1)) check-targets-open-bad check-targets-stale-bad \
 	check-targets-d0-bad eco-cones-bad
-checks_of_revision = $(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)) $(if $(filter D0 D1,$(REVISION)),$(CHECKS_D0)) \
+checks_of_revision = $(CHECKS) $(if $(filter B0,$(REVISION)),$(CHECKS_B0)) $(if $(filter D0 D1 E0,$(REVISION)),$(CHECKS_D0)) \
 	$(if $(filter D1,$(REVISION)),$(CHECKS_D1))
 checks checks-bad:
 	@status=0; for check in $(if $(filter checks-bad,$@),$(CHECKS_BAD),$(filter-out $(CHECKS_SKIP),$(checks_of_revision))); do \
@@ -115,7 +115,7 @@ check-scan-shift-bad: $(CHECKS_BUILD)/scan/cells.v
 	  grep -q -E '^FAIL|SCAN FAIL' $$folder/trace.log $$folder/shift.log 2>/dev/null || \
 	    { echo "check-scan-shift-bad: the run failed without a finding"; exit 1; }; \
 	done
-ifneq ($(filter C0 D0 D1,$(REVISION)),)
+ifneq ($(filter C0 D0 D1 E0,$(REVISION)),)
 	@folder=$(CHECKS_BUILD)/scan_bad/gate; rm -rf $$folder; mkdir -p $$folder; \
 	echo "== scan trace of rmi_top with a fault (gate)"; \
 	$(PYTHON) tests/cases/scan_fault.py gate $(call check_netlist,rmi_top) $$folder/rmi_top.v || exit 1; \
@@ -289,7 +289,7 @@ check-targets-d0-bad:
 
 # four-state runs of the bench: the short X-propagation run and the three reset runs from a random
 # start state (tools/sim.mk), on the RTL in A0 and on the routed netlists in C0. B0 changes no RTL
-# and C0 only the netlists, so the RTL runs are made in A0's checks alone. D0 and D1 build the RTL
+# and C0 only the netlists, so the RTL runs are made in A0's checks alone. D0, D1 and E0 build the RTL
 # with their own defines, so they run on both, and the bench takes the same defines
 
 # each run's log in tools/sim.mk's SIM_BUILD
@@ -316,6 +316,7 @@ four_state_run = start=$$(date +%s%N); \
 
 FOUR_STATE_DEFINES_D0 = RMI_REVISION_CELLS
 FOUR_STATE_DEFINES_D1 = RMI_REVISION_CELLS RMI_REVISION_D1
+FOUR_STATE_DEFINES_E0 = RMI_REVISION_CELLS RMI_REVISION_D1 RMI_REVISION_E0
 four_state_netlists = SIM_NETLIST_DIR=$(LAYOUT_BUILD) \
 	$(foreach level,$(CHECK_TAKEN_LEVELS),SIM_NETLIST_$(level)=$(call check_build,$(level))/$(level)/final.v)
 
@@ -331,7 +332,7 @@ ifeq ($(REVISION),A0)
 else ifeq ($(REVISION),C0)
 	@echo "== four-state runs on the routed netlists in $(LAYOUT_BUILD)/ with $(SIM_THREADS) threads. C0 changes no RTL, so the runs on the RTL are those of A0's make checks"
 	@$(call four_state,$(CHECKS_BUILD)/four_state_netlist,SIM_NETLIST_DIR=$(LAYOUT_BUILD),xprop-netlist sim-reset-netlist)
-else ifneq ($(filter D0 D1,$(REVISION)),)
+else ifneq ($(filter D0 D1 E0,$(REVISION)),)
 	@echo "== four-state runs on $(SIM_RTL_DIR)/ and on the routed netlists in $(LAYOUT_BUILD)/$(foreach level,$(CHECK_TAKEN_LEVELS), ($(level) of $(call check_build,$(level))/)), with $(FOUR_STATE_DEFINES_$(REVISION)) defined and $(SIM_THREADS) threads"
 	@$(call four_state,$(CHECKS_BUILD)/four_state,SIM_RTL_DIR=$(SIM_RTL_DIR) 'SIM_DEFINES=$(FOUR_STATE_DEFINES_$(REVISION))' \
 	  $(four_state_netlists),xprop sim-reset xprop-netlist sim-reset-netlist)
@@ -421,10 +422,10 @@ else
 	@echo "check-release-layouts: not run in $(REVISION), which has no released layout"
 endif
 
-# C0, D0 and D1 keep A0's top outline and pins
+# C0 and the later steppings keep A0's top outline and pins
 
 check-top-outline:
-ifneq ($(filter C0 D0 D1,$(REVISION)),)
+ifneq ($(filter C0 D0 D1 E0,$(REVISION)),)
 	@mkdir -p $(CHECKS_BUILD)
 	@echo "== outline and pins of $(LAYOUT_BUILD)/rmi_top against A0's"
 	@$(call check_run,$(PYTHON) scripts/same_outline.py $(PNR_BUILD)/rmi_top/final.def $(LAYOUT_BUILD)/rmi_top/final.def,$(CHECKS_BUILD)/top_outline.log,same_outline)
@@ -471,7 +472,7 @@ check-release-layouts-bad:
 # writes signoff/LEVEL_c0.retimed.toml from build/synth_c0, and check-retimed holds the committed
 # files to what the synthesis gives now
 
-RETIMED_REVISIONS = C0 D0 D1
+RETIMED_REVISIONS = C0 D0 D1 E0
 retimed_revision = $(filter $(RETIMED_REVISIONS),$(REVISION))
 retimed_suffix = $(shell echo $(REVISION) | tr A-Z a-z)
 RETIMED_SYNTH_DIR ?= build/synth_$(retimed_suffix)

@@ -45,12 +45,12 @@ set pnr_build [optional LAYOUT_BUILD $root/build/pnr]
 
 # A0, or a later revision with its own constraints and sign-off runs
 set revision [optional REVISION A0]
-if {$revision ni {A0 B0 C0 D0 D1}} {
+if {$revision ni {A0 B0 C0 D0 D1 E0}} {
   stop "unknown revision $revision"
 }
 set constraints_dir [dict get [dict create A0 $root/constraints B0 $root/eco/constraints C0 $root/constraints/c0 \
-  D0 $root/constraints/c0 D1 $root/constraints/c0] $revision]
-set signoff_suffix [dict get {A0 "" B0 _b0 C0 _c0 D0 _d0 D1 _d1} $revision]
+  D0 $root/constraints/c0 D1 $root/constraints/c0 E0 $root/constraints/c0] $revision]
+set signoff_suffix [dict get {A0 "" B0 _b0 C0 _c0 D0 _d0 D1 _d1 E0 _e0} $revision]
 set sram rmi_sram_1r1w_128x64
 set partitions {rmi_frontend rmi_slice}
 

@@ -4,7 +4,7 @@ SPARES_BUILD ?= $(CHECKS_BUILD)/spares
 SPARES_LEVELS = rmi_slice rmi_frontend rmi_top
 SPARES_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef)
 
-# spare cells of D0 against the specification: gates and flip-flops at least this share of each
+# spare cells of D0 and E0 against the specification: gates and flip-flops at least this share of each
 # level's logic cells (percent), and every placed cell at most this far from a cluster (um)
 SPARES_MIN_DENSITY_rmi_slice = 3
 SPARES_MIN_DENSITY_rmi_frontend = 3
@@ -19,6 +19,11 @@ ifeq ($(REVISION),D1)
 SPARES_LEVELS = rmi_frontend rmi_top
 SPARES_MIN_DENSITY_rmi_frontend = 0
 SPARES_MIN_DENSITY_rmi_top = 0
+endif
+
+# E0 lays out its front end and top afresh with D0's spares, and takes D0's slice
+ifeq ($(REVISION),E0)
+SPARES_LEVELS = rmi_frontend rmi_top
 endif
 
 # spare_check(level, layout, log)

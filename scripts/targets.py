@@ -24,14 +24,14 @@ C0_CELL_LIMIT = 150000
 C0_POWER_LIMIT_MW = 92.8
 C0_SETUP_LIMIT_PS = 20.0
 
-# D0's and D1's targets, where D0's power is C0's 97.28 mW plus 1%
+# the targets of D0 and the later steppings, where D0's power is C0's 97.28 mW plus 1%
 D0_SETUP_LIMIT_PS = 20.0
 D0_HOLD_LIMIT_PS = 0.0
 D0_POWER_LIMIT_MW = 98.3
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", default=".")
-parser.add_argument("--revision", choices=("A0", "B0", "C0", "D0", "D1"), default="A0")
+parser.add_argument("--revision", choices=("A0", "B0", "C0", "D0", "D1", "E0"), default="A0")
 parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
 parser.add_argument("--pending", help="open items, signoff/pending unless given")
 arguments = parser.parse_args()
@@ -66,6 +66,7 @@ TARGETS = {
            "setup"),
     "D0": ("slvt_share", "ir_drop", "setup", "hold", "power"),
     "D1": ("slvt_share", "ir_drop", "setup", "hold"),
+    "E0": ("slvt_share", "ir_drop", "setup", "hold"),
 }
 KEYS = {f"{revision.lower()}_{target}": revision for revision, targets in TARGETS.items() for target in targets}
 KEY_WIDTH = max(len(key) for key in KEYS) + 2
@@ -307,7 +308,7 @@ if arguments.revision == "C0":
               slack >= C0_SETUP_LIMIT_PS)
 
 
-# D0 and D1: the worst slack of every level from sign-off's reports, in both modes, and of the flat
+# D0 and later: the worst slack of every level from sign-off's reports, in both modes, and of the flat
 # hierarchy from the project's flat timing logs
 def level_slack(level, check, corner):
     report, found = report_figures(level)
@@ -344,14 +345,19 @@ def label(level):
     return f"{level} ({reused})" if reused else level
 
 
-if arguments.revision in ("D0", "D1"):
+if arguments.revision in ("D0", "D1", "E0"):
     for level in LEVELS:
         judge_slack("setup", "SS", label(level), level_slack(level, "setup", "SS"), D0_SETUP_LIMIT_PS)
     judge_slack("setup", "SS", "flat hierarchy", flat_slack("setup", "SS"), D0_SETUP_LIMIT_PS)
-    if arguments.revision == "D1":
+    if arguments.revision in ("D1", "E0"):
         for level in LEVELS:
             judge_slack("hold", "FF", label(level), level_slack(level, "hold", "FF"), D0_HOLD_LIMIT_PS)
     judge_slack("hold", "FF", "flat hierarchy", flat_slack("hold", "FF"), D0_HOLD_LIMIT_PS)
+
+if arguments.revision == "E0":
+    report, found = report_figures("rmi_top")
+    if found.get("power_mw") is not None:
+        print(f"info {'':<{KEY_WIDTH}}design: {found['power_mw']:.2f} mW at the typical corner, reported only")
 
 if arguments.revision == "D0":
     report, found = report_figures("rmi_top")
