@@ -212,19 +212,16 @@
       wait_reads();
     endtask
 
-    task test_workload();
-      code_set_t sets[$];
-      bit        clears[$];
+    // the mixed workload's sets and clear flags, in order
+    task load_workload(output code_set_t sets[$], output bit clears[$]);
       int        file;
       string     line;
       code_set_t row;
       bit        clear;
       bit        ok;
-      longint    llrs;
-      longint    cycles;
-      real       sustained;
-      code_set_t last;
 
+      sets.delete();
+      clears.delete();
       file = $fopen("tests/cases/workload.csv", "r");
       if (file == 0) begin
         fail("cannot open tests/cases/workload.csv");
@@ -244,24 +241,25 @@
         clears.push_back(clear);
       end
       $fclose(file);
-      if (sets.size() == 0) begin
+      if (sets.size() == 0)
         fail("workload list is empty");
+      else
+        note($sformatf("workload of %0d blocks", sets.size()));
+    endtask
+
+    // the READ pass alone, so that sign-off's power, which takes the activity of
+    // this whole run, keeps its workload
+    task test_workload();
+      code_set_t sets[$];
+      bit        clears[$];
+      code_set_t last;
+
+      load_workload(sets, clears);
+      if (sets.size() == 0)
         return;
-      end
-      note($sformatf("workload of %0d blocks", sets.size()));
       last = sets[sets.size() - 1];
 
       power_up(0);
-      commit(sets[0]);
-      workload_throughput(sets, clears, cycles, llrs);
-      sustained = real'(llrs) / real'(cycles);
-      figure("sustained_llrs_per_cycle", $sformatf("%0.2f", sustained));
-      note($sformatf("sustained throughput: %0d LLRs in %0d cycles", llrs, cycles));
-      if (sustained < 56.0)
-        fail($sformatf("sustained %0.2f LLRs per cycle, below 56", sustained));
-      read_buffer(last);
-      wait_reads();
-
       commit(sets[0]);
       figure("activity_from_ns", $sformatf("%0.0f", $realtime));
       workload_reads(sets, clears);
@@ -280,6 +278,28 @@
         if (conflicts > 32'(block_end_edge[model.starts] - start_edge + 64))
           fail($sformatf("CONFLICT_CYCLES %0d exceeds the block's length", conflicts));
       end
+    endtask
+
+    // sustained throughput of the mixed workload, by the throughput pass
+    task sustained_throughput();
+      code_set_t sets[$];
+      bit        clears[$];
+      longint    llrs;
+      longint    cycles;
+      real       sustained;
+
+      load_workload(sets, clears);
+      if (sets.size() == 0)
+        return;
+      commit(sets[0]);
+      workload_throughput(sets, clears, cycles, llrs);
+      sustained = real'(llrs) / real'(cycles);
+      figure("sustained_llrs_per_cycle", $sformatf("%0.2f", sustained));
+      note($sformatf("sustained throughput: %0d LLRs in %0d cycles", llrs, cycles));
+      if (sustained < 56.0)
+        fail($sformatf("sustained %0.2f LLRs per cycle, below 56", sustained));
+      read_buffer(sets[sets.size() - 1]);
+      wait_reads();
     endtask
 
     task test_peak();
@@ -327,6 +347,8 @@
         fail($sformatf("Qm 6 aligned rows reach %0.2f LLRs per cycle, below 56", rate));
       read_buffer(aligned6);
       wait_reads();
+
+      sustained_throughput();
     endtask
 
     // filler ranges ending at each lane of word 14 (slice 2, bank 3), so that
