@@ -9,7 +9,9 @@ second review of the plan, made the same way, gave rows R2-1 to R2-4. Every
 case held for the plan as written, and the plan was changed as stated. No
 requirement was eased. Rows C0-1 to C0-5 are the risks of the C0 stepping
 (see the specification, section "Stepping C0"), each with the check or run that
-covers it. Tests are named by the testbench's ``+test`` plusarg.
+covers it. Rows E0-1 to E0-5 are faults of the RTL against the interface
+specification, found after release 1.1 and mended in E0. Tests are named by the
+testbench's ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +75,10 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
      - serious
      - The tree is built from the start to both limits, with the typical one
        binding. Long tree wires read nearly the same slew at TT as at SS, so
-       the tree is built to 55 ps at SS (the front end's to 45 ps by the
-       layout tool's estimate, which reads its long branch wires low).
+       the top's tree is built to 55 ps at SS and the front end's to 45 ps by
+       the layout tool's estimate, which reads its long branch wires low. The
+       slice's short tree wires read well below their SS slew at TT, and its
+       tree is built to 80 ps at SS (65 ps from C0).
      - The sign-off clocks check at every level, the project's clock-slew
        script at each corner and mode (runs r009, r010 and r011)
    * - DR-6
@@ -133,7 +137,7 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
      - minor
      - COMMIT reads 1 until the core domain has taken the set, and software
        waits for it to clear. A START before that uses the previous pending
-       set, as the interface specifies.
+       set or the new one, whole, as the interface specifies.
      - ``+test=config``
    * - DR-12
      - 155 SRAM signal pins at the PDK abstract's 0.144 um pitch need 22.3 um,
@@ -304,3 +308,40 @@ covers it. Tests are named by the testbench's ``+test`` plusarg.
        directed run reaches -128 in three ways and checks every lane.
      - ``+test=extremes``; ``sim-extremes-bad`` (D1's expectations on D0's
        RTL, run r017); the faults of ``signoff/rmi_top_d1.faults.toml``
+   * - E0-1
+     - A commit while READs stream back to back, or the resend after a core
+       reset with a set held, holds ``cmd_ready`` low for the 52 cycles of the
+       build with no write pending, so 300 READs take 352 cycles.
+     - serious
+     - The front end builds the set beside the pending set and loads it whole
+       at one edge, and ``cmd_ready`` no longer waits for the build.
+     - ``+test=e0_rules``; ``sim-e0-bad`` (E0's expectations on D1's RTL,
+       run r023); the faults of ``signoff/rmi_top_e0.faults.toml``
+   * - E0-2
+     - With a one-beat set pending, every accepted command lowers ``opd_ready``
+       as a START of a one-beat block would, so no beat enters while READs
+       stream.
+     - minor
+     - The term counts only an accepted START.
+     - as E0-1
+   * - E0-3
+     - A START accepted in the first cycle that ``cmd_ready`` is high after a
+       saturating block clears SAT_EVENTS one edge before the last word's
+       saturation count is added, so the new block reads 1.
+     - minor
+     - The clear comes one edge later. The other counters were checked against
+       the same order.
+     - as E0-1
+   * - E0-4
+     - A rejected set with fstart + flen above 65,535 loses bit 16 of the end
+       of its clear pattern, and positions from fstart on read 0.
+     - minor
+     - The end is held at 32,768.
+     - as E0-1
+   * - E0-5
+     - A core reset reloads the status snapshot while the APB side may be
+       copying it, so a status read during the reset can return cleared or
+       mixed counts.
+     - serious
+     - The snapshot is not captured while the core domain is in reset.
+     - as E0-1; 40 core resets of 2 us in ``+test=e0_rules``

@@ -508,7 +508,7 @@ D1
 
 D1 is a change of the metal layers alone on D0's routed front end and top. From
 D1 on a READ returns -127 for a stored -128, and ID reads 0x524D_4902
-(Taormina-RMI interface specification, section "READ results"). For the chip:
+(Taormina-RMI interface specification, section "Revisions"). For the chip:
 
 - Only the metal and via layers change. Every cell, the base layers, the
   outline, the pins and their order, the supply grid and the clock tree are
@@ -527,3 +527,24 @@ D1 on a READ returns -127 for a stored -128, and ID reads 0x524D_4902
   now stand behind the spare gates. The new paths to those registers hold
   +6.1 ps at FF and meet setup with +282.5 ps at SS, on the layout tool's
   reading of sign-off's extraction (run r021).
+
+E0
+--
+
+E0 is a full-layer stepping that carries D1's change and mends five rules of the
+interface (Taormina-RMI interface specification, section "Revisions"). ID reads
+0x524D_4903. Its views stand in ``build/handoff/e0/``, and its SDC files are
+C0's (``constraints/c0/``). For the chip it is D0 with these differences:
+
+- The front end and the top are laid out afresh. Their netlists, GDS, SPEF,
+  LEF geometry inside the outline and Liberty views are E0's own, and the
+  chip's timing must be read again with them. The outlines, pins, pin order,
+  supply straps, clocks, modes and scan chains are D0's, and the top's outline
+  and pins equal A0's (``check-top-outline``).
+- The slices are D0's, file for file, since their RTL is the same in every
+  revision.
+- Software sees the rules of the section "Revisions": READs stay back to back
+  through a commit, and status reads during a core reset return the counts from
+  before it.
+- Every spare of D0's plan stands in E0 too, none of them used: 1,311 in the
+  front end, 703 at the top and 513 in each slice (run r023).

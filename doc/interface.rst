@@ -197,7 +197,12 @@ index is E or more are ignored.
 * It is low from the edge that accepts a block's last beat until the next START
   is accepted.
 * While a block is open it falls whenever the front end cannot take another
-  beat.
+  beat, for at most 89 cycles at a time.
+* While a block is open and ``cmd_ready`` is high, it is high from the second
+  cycle after the START, except that with one beat left it is high only in
+  every other cycle. Before E0, with a pending set of one beat, it is also low
+  in the cycle after every accepted command, READs included (section
+  "Revisions").
 
 A START that fails the configuration check opens a dropping block. Its
 ceil(E/64) beats, counted with the rejected set's E (none if E is 0), are
@@ -235,18 +240,21 @@ section on configuration, the block opens, and a START with clear makes every
 position read as the clear pattern. If it fails, STATUS.err_cfg is set, the
 buffer is neither cleared nor written, and a dropping block opens.
 
-``cmd_ready`` is high only when the core domain is out of reset and no write word
-is queued, carried in a packer or in flight to an SRAM. It is therefore low in
-the cycle after every edge that accepts a beat carrying LLRs of a legal block,
-and stays low until all of that beat's words have left the front end's write
-lanes, early enough that each reaches its SRAM before the SRAM read of any
-command accepted after it. STATUS.busy can therefore still read 1 for a few
-cycles while ``cmd_ready`` is high. A carried
-partial word is written out in any cycle in which no beat is accepted, so
-``cmd_ready`` always rises once beats stop arriving. While the core offers a beat
-in every cycle of an open block, ``cmd_ready`` stays low, and the core must pause
-the operand port to issue a READ within a block. READs can be issued back to
-back, one per cycle.
+``cmd_ready`` is low only while the core domain is in reset, in the cycle after
+an edge that accepts a beat, and while a write word is queued, carried in a
+packer or in flight to an SRAM. Before E0 it is also low for 52 cycles while the
+core domain builds a committed set, which a commit or the resend after a core
+reset starts (section "Revisions"). It is therefore low in the cycle after every
+edge that accepts a beat, dropped beats included, and stays low until all of
+that beat's words have left the front end's write lanes,
+early enough that each reaches its SRAM before the SRAM read of any command
+accepted after it. STATUS.busy can therefore still read 1 for up to 5 cycles
+while ``cmd_ready`` is high. A carried partial word is written out in any cycle
+in which no beat is accepted, so ``cmd_ready`` always rises once beats stop
+arriving, at most 159 cycles after the last accepted beat. While the core offers
+a beat in every cycle of an open block, ``cmd_ready`` stays low, and the core
+must pause the operand port to issue a READ within a block. READs can be issued
+back to back, one per cycle.
 
 READ results
 ------------
@@ -264,21 +272,7 @@ The decoder that reads the buffer from D1 on takes each LLR as a sign and a 7-bi
 magnitude, which has no code for -128. From D1 on, a READ therefore returns -127
 in every lane whose stored value is -128. The buffer still stores -128, and
 combining, SAT_EVENTS, the clear pattern and CFG_FILLER_VALUE are unchanged in
-every revision.
-
-.. list-table:: Revisions
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - Revision
-     - READ of a stored -128
-     - ID
-   * - A0, B0, C0, D0
-     - -128
-     - 0x524D_4901
-   * - D1
-     - -127
-     - 0x524D_4902
+every revision (section "Revisions").
 
 Buffer mapping
 --------------
@@ -469,14 +463,15 @@ fields read 0 and ignore writes.
      - RO
      - [31:0]
      - 0x524D_4901
-     - Identification. Bits [7:0] give the revision (0x02 in D1, see the
-       section on READ results)
+     - Identification. Bits [7:0] give the revision (section "Revisions")
 
-``apb_pready`` is high in every access phase while the APB logic is out of reset,
-so every transfer takes two ``pclk`` cycles. ``apb_pslverr`` is valid in the
-access phase. It is 1 in the cases below, and the transfer then has no effect
-and returns ``apb_prdata`` = 0. Every other transfer completes with
-``apb_pslverr`` = 0.
+``apb_pready`` is high in every access phase while the APB logic is out of
+reset, so every transfer takes two ``pclk`` cycles. ``apb_prdata`` gives the
+register as it stood at the edge that ends the setup phase. In an access that
+waits for ``apb_pready``, it gives the register as it stood at the edge at which
+``apb_pready`` rises. ``apb_pslverr`` is valid in the access phase. It is 1 in
+the cases below, and the transfer then has no effect and returns
+``apb_prdata`` = 0. Every other transfer completes with ``apb_pslverr`` = 0.
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +503,11 @@ Committing the next block's set therefore never changes the block being
 received or read.
 
 Software writes the CFG registers, writes COMMIT = 1, polls until COMMIT reads 0,
-and then issues START. A START accepted before COMMIT clears uses the previous
-pending set. The APB side keeps the last committed set, and resends it whenever
-the core domain leaves reset.
+and then issues START. COMMIT reads 0 at most 11 ``pclk`` periods after the
+write that sets it, and at most 23 after ``rst_n`` rises with a set held. A START
+accepted before COMMIT clears uses the previous pending set or the new one,
+whole. The APB side keeps the last committed set, and resends it whenever the
+core domain leaves reset.
 
 START checks the active set. Every condition must hold, or the START is
 rejected:
@@ -538,10 +535,11 @@ Status
 The status registers show a snapshot of the core domain, renewed continuously by
 a handshake between the clocks. Each snapshot captures every status field at one
 ``clk`` edge, and two reads can return different snapshots. A status read never
-waits on ``clk``. In mode ``func`` a snapshot is at most 12 ``pclk`` periods old
-when it is read, so software and the testbench must allow 12 ``pclk`` periods
-after an event before expecting it in a status register. Until the first
-snapshot after an APB reset, the status registers read their reset values.
+waits on ``clk``. In mode ``func``, while both clocks run and STATUS.core_reset
+reads 0, a snapshot is at most 12 ``pclk`` periods old when it is read, so
+software and the testbench must allow 12 ``pclk`` periods after an event before
+expecting it in a status register. Until the first snapshot after an APB reset, the status
+registers read their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -564,15 +562,21 @@ snapshot after an APB reset, the status registers read their reset values.
      - Accepted beats, dropped beats included
    * - STALL_CYCLES
      - A block counts as open from its START until its last beat is accepted,
-       dropping blocks included
+       dropping blocks included. The cycle that ends at the START's edge is not
+       counted.
    * - CONFLICT_CYCLES
-     - Cycles in which at least one queue head was refused by the arbiter
+     - Cycles in which at least one queue head was refused by the arbiter. Its
+       value depends on the queues' timing. It is 0 for a block with Qm other
+       than 6 in which the words of every beat fall in distinct banks and no
+       run is split.
    * - SAT_EVENTS
      - Additions whose exact sum lay outside -128 to +127
 
 The counters count from the last START and wrap modulo 2^32. A START and a core
-reset clear them. After a complete legal block, LLR_COUNT equals E and
-BEAT_COUNT equals ceil(E/64).
+reset clear them. A START clears SAT_EVENTS 6 cycles after the other counters (5
+before E0), so a snapshot taken in between gives the new block's counts beside
+the previous block's SAT_EVENTS. After a complete legal block, LLR_COUNT equals
+E and BEAT_COUNT equals ceil(E/64).
 
 Where requests meet
 -------------------
@@ -599,7 +603,9 @@ Where requests meet
        those accepted at or after it.
    * - START and writes
      - Every word of the beats accepted before the START is written before the
-       START takes effect, so a START with clear clears it too.
+       START takes effect, so a START with clear clears it too. SAT_EVENTS of
+       the new block counts none of their saturations (before E0 it may count
+       those of the last word, section "Revisions").
    * - START while a block is open, legal or dropping
      - The open block ends at once and its remaining beats are no longer
        expected. The new START opens its own block. After cutting a block short,
@@ -620,16 +626,18 @@ Where requests meet
    * - COMMIT and START
      - A START uses the pending set as it stood before its edge. A set taken at
        the same edge becomes pending and waits for the next START. A START
-       accepted before COMMIT clears therefore uses the previous pending set.
+       accepted before COMMIT clears uses the previous pending set or the new
+       one, whole.
    * - COMMIT while a block is received or read
-     - No effect on the active set, the open block or any READ
+     - No effect on the active set, the open block or any READ. From E0 on
+       it does not lower ``cmd_ready`` or ``opd_ready`` either.
    * - Illegal command (``cmd_op`` 0 or 3)
      - Accepted and dropped. STATUS.err_cmd is set until the next START. The
        buffer, the open block and the counters are unchanged.
    * - START with a set that fails the check
      - STATUS.err_cfg is set, the active set takes the rejected values (and so
-       the clear pattern follows them), the buffer is neither cleared nor
-       written, and a dropping block opens.
+       the clear pattern follows them, with its end held at 32,768 from E0 on),
+       the buffer is neither cleared nor written, and a dropping block opens.
    * - Beats offered before the first START or after a block's last beat
      - Not accepted until a START is accepted, and without effect
    * - READ of positions that no LLR of the open block reaches
@@ -639,9 +647,10 @@ Where requests meet
      - Returns -128 up to D0 and -127 from D1 on. The position keeps -128, and a
        later combination starts from -128
    * - APB access while the core domain is in reset
-     - Completes by the rules above. Status reads return the last snapshot with
-       STATUS.core_reset = 1. A set committed during the reset is taken after
-       the core domain leaves reset.
+     - Completes by the rules above. Status reads return the last snapshot
+       taken before the core domain entered reset, with STATUS.core_reset = 1
+       (from E0 on, section "Revisions"). A set committed during the reset is
+       taken after the core domain leaves reset.
    * - Core ports while the APB side is in reset
      - Unaffected. A commit in progress is either taken whole or not at all, so
        the pending set is never a mixture of two sets.
@@ -655,7 +664,8 @@ Each reset pin is asynchronous and is synchronized inside the slot by two flops
 with no asynchronous path to any output. The ready outputs fall before the logic
 behind them enters reset and rise after it has left, so no port accepts a
 transfer while the logic behind it is in reset. Both clocks must run while
-either reset is asserted.
+either reset is asserted. Either clock may stop outside reset. Transfers between
+the clocks then wait until it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +679,8 @@ either reset is asserted.
        word reads 0 until it is written again) and the top's core side. The
        pending and active sets return to reset values, which fail the START
        check. Words, commands and READs in flight are lost, and ``res_valid``
-       stays low until a READ is accepted after the reset.
+       stays low until a READ is accepted after the reset. A READ accepted
+       before ``rst_n`` falls returns its correct result at edge a+8, or none.
      - STATUS.core_reset is set. If a set is held, COMMIT reads 1 from the
        same point until the resent set has been taken after the core domain
        leaves reset. APB transfers complete normally throughout.
@@ -699,9 +710,10 @@ either reset is asserted.
      - by the 5th ``pclk`` edge
 
 A transfer accepted in the cycles between a reset pin falling and its ready
-falling is discarded. A beat or command is lost, and an APB write is overwritten
-by the register's reset value. An access offered in the first cycle after a
-reset pin rises waits until ready rises and then completes normally.
+falling is discarded. A beat or command is lost. An APB write is overwritten by
+the register's reset value, and a commit that such a write starts is taken whole
+or not at all. An access offered in the first cycle after a reset pin rises
+waits until ready rises and then completes normally.
 
 Each reset must be held low for at least 4 ``pclk`` periods plus 8 ``clk``
 periods. The ``clk`` part lets the reset pass the synchronizer and the registered
@@ -727,6 +739,50 @@ in any order.
 
 In mode ``shift`` both clocks run at 100 MHz, and ``test_mode`` bypasses the
 reset synchronizers.
+
+Revisions
+---------
+
+Each revision reads its own value in bits [7:0] of ID. D1 changes the READ
+result of a stored -128, and E0 carries D1's change and mends five rules that
+the earlier revisions break. The table gives what each revision does where they
+differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Rule
+     - A0, B0, C0, D0 and D1
+     - E0
+   * - ID
+     - 0x524D_4901, and 0x524D_4902 in D1
+     - 0x524D_4903
+   * - READ of a stored -128 (section "READ results")
+     - -128, and -127 in D1
+     - -127
+   * - ``cmd_ready`` while a committed set is built (section "Commands")
+     - Low for 52 cycles from about 25 ``clk`` cycles after the setup phase of
+       the CTRL write, and after a core reset with a set held, so READs are
+       not taken back to back and a drain can last 52 cycles longer
+     - Unaffected. A START accepted before the edge that loads the new set
+       uses the previous set, and one at or after it the new set
+   * - ``opd_ready`` with a pending set of one beat (section "Operand beats")
+     - Low in the cycle after every accepted command, READs and illegal
+       commands included
+     - Low only after an accepted START of a one-beat block
+   * - SAT_EVENTS after a START (section "Status")
+     - May count the saturations of the last word of the block before, when
+       the START is accepted in the first cycle that ``cmd_ready`` is high
+     - Counts the new block's saturations alone
+   * - Clear pattern of a rejected set with fstart + flen above 65,535
+       (section "Buffer mapping")
+     - Empty filler range, since bit 16 of the end is dropped
+     - Filler value from fstart to position 32,767
+   * - Status reads during a core reset (section "Where requests meet")
+     - May return a snapshot taken inside the reset, with cleared counts, or
+       one copied while it changes
+     - The last snapshot taken before the reset
 
 Scan and test
 -------------

@@ -257,19 +257,30 @@ Throughput
 ----------
 
 Peak throughput is one beat, 64 LLRs, per cycle, reached when the words of every
-beat fall in distinct banks. Throughput is lost to bank conflicts that the
-queues cannot absorb, to partial words, to runs split at the wrap or the filler
-range, and to the drain of the write pipeline before each START. Sustained
-throughput is the accepted LLRs divided by the cycles from the first beat
-offered to the last beat accepted of each code block, START included, with a
-beat offered every cycle. The mixed workload covers every Qm, BG1 and BG2 lifting
-sizes, all four redundancy versions, code rates from repetition to 0.95, filler
-and HARQ combining.
+beat fall in distinct banks and no run is split. Throughput is lost to bank
+conflicts that the queues cannot absorb, to partial words, to runs split at the
+wrap or the filler range, and to the drain of the write pipeline before each
+START. Sustained throughput is the accepted LLRs divided by the counted cycles
+of the mixed workload, with a beat offered in every cycle. The mixed workload is
+the 15 code blocks of ``tests/cases/workload.csv``, in order. It covers every
+Qm, BG1 and BG2 lifting sizes, all four redundancy versions, code rates from
+repetition to 0.95, filler and HARQ combining. Each block is counted from the
+cycle after the previous block's last accepted beat, in which its START is
+offered, to its own last accepted beat, and its set is committed during the
+previous block. A commit takes longer than the shortest blocks, so the
+testbench holds each block's beats until the next set is pending and takes that
+wait off the count, which leaves the count as it would be with the beats offered
+from the START's cycle. The testbench makes this count in its peak run
+(``+test=peak``). Its workload run (``+test=workload``) reads the whole buffer
+after each block, for the READ latency and for the activity of sign-off's power
+figure, and counts no throughput.
 
 The queue depth is the area lever. It is planned at 3, and 2 to 4 are accepted.
 The sustained floor is 56 LLRs per cycle, and 52 at depth 2. The table gives the
-cycle model's figures (``make cycle-model``) and the testbench's workload and
-peak runs on the RTL at each depth (run r001).
+cycle model's figures (``make cycle-model``, run r001) and the testbench's
+workload and peak runs on the RTL at each depth (run r023, the same on A0's to
+E0's RTL). Neither reaches the floor at depth 2, which is why the design keeps
+depth 3.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +293,15 @@ peak runs on the RTL at each depth (run r001).
    * - Sustained LLRs per cycle, depth 2
      - at least 52
      - 45.95
-     - 50.55
+     - 48.91
    * - Sustained LLRs per cycle, depth 3
      - at least 56
      - 56.64
-     - 58.16
+     - 56.25
    * - Sustained LLRs per cycle, depth 4
      - at least 56
      - 56.53
-     - 58.05
+     - 56.02
    * - Peak LLRs per cycle (distinct banks)
      - at least 64
      - 64.00
@@ -460,13 +471,19 @@ meet both B0's maximum transition of 90 ps at the slow corner and sign-off's
 clock-pin slew limit of 60 ps at the typical corner. Wire slew does not shrink
 at the typical corner in ASAP7, and on the long wires of a tree the slew at TT
 is nearly that at SS (113.6 ps at SS and 109.9 ps at TT on one top pin in run
-r008). Every tree is therefore built to 55 ps at SS, which keeps every tree pin
-under 60 ps at TT as well. The tree builder judges slew by the layout tool's
-estimate, which reads the front end's long branch wires up to a fifth below
-sign-off's extraction (run r011), so the front end's tree is aimed at 45 ps to
-land under 55 ps at sign-off. At the top a partition's clock pin is fed from the
-tree only where the wire to it keeps this slew, and at the stage, among those
-above and one below its first feed, that gives the best hold at its pins.
+r008). The top's tree is therefore built to 55 ps at SS. At the top a
+partition's clock pin is fed from the tree only where the wire to it keeps this
+slew, and at the stage, among those above and one below its first feed, that
+gives the best hold at its pins. The tree builder judges slew by the layout
+tool's estimate, which reads the front end's long branch wires up to a fifth
+below sign-off's extraction (run r011), so the front end's tree is aimed at
+45 ps. The slice's tree wires are short, and their slew at TT lies well below
+that at SS, so its tree is aimed at 80 ps in A0 and B0. From C0 on it is aimed
+at 65 ps, because one gated branch across 107 um read 64.2 ps at TT at the
+higher aim (run r015). The worst tree pins then read 54.0 ps in the slice,
+44.4 ps in the front end and 34.9 ps at the top at TT in A0 (run r012), and
+51.6 ps, 56.1 ps and 43.1 ps in C0 (run r016), under 60 ps. D0 keeps C0's aims,
+and every D0 level passed sign-off's clock-pin check (runs r019 and r020).
 
 ``pclk`` has its own small tree at the west end of the band, and it reaches no
 partition.
@@ -1271,3 +1288,41 @@ rewires 534 cells. No touched net stands over 85 ps at SS after the repeaters.
    and the nets that feed the repeaters). The clusters' 117 tie nets, which only lose the pins of the
    spares taken, are left out. The 470 spare cells that the change uses are magenta, and the 62 clusters
    that hold them are ringed.
+
+Stepping E0
+-----------
+
+E0 is a full-layer stepping that carries D1's change and mends five rules that
+the earlier revisions break (Taormina-RMI interface specification, section
+"Revisions"). Its RTL is D1's with the define ``RMI_REVISION_E0``, and its ID
+reads 0x524D_4903. The front end and the top are laid out afresh with D0's flow,
+constraints and settings, spare cells and revision cells included, and the top
+holds D0's slices, whose RTL is the same in every revision. The top keeps A0's
+outline, pins and pin order, and the front end C0's outline. E0 is signed off
+at B0's values, as D0 is. D1's change of the metal layers is not needed for E0,
+and ``make signoff`` no longer builds it.
+
+The front end builds a committed set in registers of its own and loads the
+pending set from them whole at the edge that samples ``cfg_done``, so that
+``cmd_ready`` no longer waits for the 52 cycles of the build. The build still
+reads the committed values from registers loaded two cycles after ``cfg_load``,
+because reading the top's ``cfg_*`` straight into the division steps missed the
+front end's 250 ps input budget. Each row of the pending set holds its q and
+whether q lies before the filler range, and the row's start position and
+distances are formed from them at START. The rows of the build and of the
+pending set then hold 368 bits, 56 more than D1's pending rows. ``start_small`` is loaded one edge ahead of the rest, because
+``opd_ready`` reads it in the cycle that accepts a START. The front end has 157
+more flip-flops than D1's (7,497).
+
+The other four mends are small. The term of ``opd_ready`` for a block of one
+beat counts only an accepted START. The clear of SAT_EVENTS comes 5 edges after
+``st_start`` in place of 4. With the last word of a block on the write lanes at
+edge g, the START is accepted at g+2 at the earliest, and the word's saturation
+count passes the bank and slice registers and the top's two sum stages to be
+added at g+9, where the clear now lands and wins. The other counters were
+checked against the same order and need no change: the front end clears them at
+the edge after the START's, and their last contribution from the block before
+lands by that edge. The clear pattern's end is held at 32,768, so a rejected
+set with fstart + flen above 65,535 no longer loses bit 16 of the end. The
+status crossing captures no snapshot while the core domain is in reset, so the
+APB side never copies a snapshot that changes under it.
