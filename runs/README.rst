@@ -670,3 +670,25 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 16,546
      - 2,051
+   * - `r023 <r023-e0-mends.rst>`_
+     - 5fc47ed
+     - rmi_frontend E0
+     - SIGNOFF PASS
+     - +34.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 57,512
+     - 8,249
+   * - `r023 <r023-e0-mends.rst>`_
+     - 5fc47ed
+     - rmi_top E0
+     - SIGNOFF PASS
+     - +107.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 16,486
+     - 2,043

@@ -4,7 +4,7 @@ rmi_frontend,bench_activity_to_ns,7961
 rmi_frontend,bench_cycles,8265
 rmi_frontend,bench_peak_llrs_per_cycle,64
 rmi_frontend,bench_read_latency_cycles,7
-rmi_frontend,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend,bench_sustained_llrs_per_cycle,56.25
 rmi_frontend,cell_area_um2,7865.27
 rmi_frontend,core_area_um2,16004.6
 rmi_frontend,die_area_um2,16420.9
@@ -22,7 +22,7 @@ rmi_frontend_b0,bench_activity_to_ns,7961
 rmi_frontend_b0,bench_cycles,8265
 rmi_frontend_b0,bench_peak_llrs_per_cycle,64
 rmi_frontend_b0,bench_read_latency_cycles,7
-rmi_frontend_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_b0,bench_sustained_llrs_per_cycle,56.25
 rmi_frontend_b0,cell_area_um2,7937.12
 rmi_frontend_b0,core_area_um2,16004.6
 rmi_frontend_b0,die_area_um2,16420.9
@@ -41,7 +41,7 @@ rmi_frontend_c0,bench_activity_to_ns,7961
 rmi_frontend_c0,bench_cycles,8265
 rmi_frontend_c0,bench_peak_llrs_per_cycle,64
 rmi_frontend_c0,bench_read_latency_cycles,7
-rmi_frontend_c0,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_c0,bench_sustained_llrs_per_cycle,56.25
 rmi_frontend_c0,cell_area_um2,8131.44
 rmi_frontend_c0,core_area_um2,16004.6
 rmi_frontend_c0,die_area_um2,16420.9
@@ -59,7 +59,7 @@ rmi_frontend_d0,bench_activity_to_ns,7961
 rmi_frontend_d0,bench_cycles,8265
 rmi_frontend_d0,bench_peak_llrs_per_cycle,64
 rmi_frontend_d0,bench_read_latency_cycles,7
-rmi_frontend_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_d0,bench_sustained_llrs_per_cycle,56.25
 rmi_frontend_d0,cell_area_um2,8110.82
 rmi_frontend_d0,core_area_um2,16004.6
 rmi_frontend_d0,die_area_um2,16420.9
@@ -77,7 +77,7 @@ rmi_frontend_d1,bench_activity_to_ns,7961
 rmi_frontend_d1,bench_cycles,8265
 rmi_frontend_d1,bench_peak_llrs_per_cycle,64
 rmi_frontend_d1,bench_read_latency_cycles,7
-rmi_frontend_d1,bench_sustained_llrs_per_cycle,58.16
+rmi_frontend_d1,bench_sustained_llrs_per_cycle,56.25
 rmi_frontend_d1,cell_area_um2,8110.82
 rmi_frontend_d1,core_area_um2,16004.6
 rmi_frontend_d1,die_area_um2,16420.9
@@ -90,12 +90,30 @@ rmi_frontend_d1,setup_slack_ns,0.029473
 rmi_frontend_d1,synth_cells,40976
 rmi_frontend_d1,timed_endpoints,32176
 rmi_frontend_d1,wire_length_um,547310
+rmi_frontend_e0,bench_activity_from_ns,578
+rmi_frontend_e0,bench_activity_to_ns,7791
+rmi_frontend_e0,bench_cycles,8096
+rmi_frontend_e0,bench_peak_llrs_per_cycle,64
+rmi_frontend_e0,bench_read_latency_cycles,7
+rmi_frontend_e0,bench_sustained_llrs_per_cycle,56.25
+rmi_frontend_e0,cell_area_um2,8248.62
+rmi_frontend_e0,core_area_um2,16004.6
+rmi_frontend_e0,die_area_um2,16420.9
+rmi_frontend_e0,excepted_endpoints,0
+rmi_frontend_e0,exceptions,2
+rmi_frontend_e0,hold_slack_ns,0.005011
+rmi_frontend_e0,period_ns,1
+rmi_frontend_e0,power_mw,16.1808
+rmi_frontend_e0,setup_slack_ns,0.034491
+rmi_frontend_e0,synth_cells,41752
+rmi_frontend_e0,timed_endpoints,32804
+rmi_frontend_e0,wire_length_um,525553
 rmi_slice,bench_activity_from_ns,578
 rmi_slice,bench_activity_to_ns,7961
 rmi_slice,bench_cycles,8265
 rmi_slice,bench_peak_llrs_per_cycle,64
 rmi_slice,bench_read_latency_cycles,7
-rmi_slice,bench_sustained_llrs_per_cycle,58.16
+rmi_slice,bench_sustained_llrs_per_cycle,56.25
 rmi_slice,cell_area_um2,4006.99
 rmi_slice,core_area_um2,12364.5
 rmi_slice,die_area_um2,12610.5
@@ -113,7 +131,7 @@ rmi_slice_b0,bench_activity_to_ns,7961
 rmi_slice_b0,bench_cycles,8265
 rmi_slice_b0,bench_peak_llrs_per_cycle,64
 rmi_slice_b0,bench_read_latency_cycles,7
-rmi_slice_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_slice_b0,bench_sustained_llrs_per_cycle,56.25
 rmi_slice_b0,cell_area_um2,4054.67
 rmi_slice_b0,core_area_um2,12364.5
 rmi_slice_b0,die_area_um2,12610.5
@@ -132,7 +150,7 @@ rmi_slice_c0,bench_activity_to_ns,7961
 rmi_slice_c0,bench_cycles,8265
 rmi_slice_c0,bench_peak_llrs_per_cycle,64
 rmi_slice_c0,bench_read_latency_cycles,7
-rmi_slice_c0,bench_sustained_llrs_per_cycle,58.16
+rmi_slice_c0,bench_sustained_llrs_per_cycle,56.25
 rmi_slice_c0,cell_area_um2,3944.56
 rmi_slice_c0,core_area_um2,12364.5
 rmi_slice_c0,die_area_um2,12610.5
@@ -150,7 +168,7 @@ rmi_slice_d0,bench_activity_to_ns,7961
 rmi_slice_d0,bench_cycles,8265
 rmi_slice_d0,bench_peak_llrs_per_cycle,64
 rmi_slice_d0,bench_read_latency_cycles,7
-rmi_slice_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_slice_d0,bench_sustained_llrs_per_cycle,56.25
 rmi_slice_d0,cell_area_um2,4015.73
 rmi_slice_d0,core_area_um2,12364.5
 rmi_slice_d0,die_area_um2,12610.5
@@ -168,7 +186,7 @@ rmi_top,bench_activity_to_ns,7961
 rmi_top,bench_cycles,8265
 rmi_top,bench_peak_llrs_per_cycle,64
 rmi_top,bench_read_latency_cycles,7
-rmi_top,bench_sustained_llrs_per_cycle,58.16
+rmi_top,bench_sustained_llrs_per_cycle,56.25
 rmi_top,cell_area_um2,2345.76
 rmi_top,core_area_um2,90190.2
 rmi_top,die_area_um2,90845.6
@@ -187,7 +205,7 @@ rmi_top_b0,bench_activity_to_ns,7961
 rmi_top_b0,bench_cycles,8265
 rmi_top_b0,bench_peak_llrs_per_cycle,64
 rmi_top_b0,bench_read_latency_cycles,7
-rmi_top_b0,bench_sustained_llrs_per_cycle,58.16
+rmi_top_b0,bench_sustained_llrs_per_cycle,56.25
 rmi_top_b0,cell_area_um2,2346.24
 rmi_top_b0,core_area_um2,90190.2
 rmi_top_b0,die_area_um2,90845.6
@@ -207,7 +225,7 @@ rmi_top_c0,bench_activity_to_ns,7961
 rmi_top_c0,bench_cycles,8265
 rmi_top_c0,bench_peak_llrs_per_cycle,64
 rmi_top_c0,bench_read_latency_cycles,7
-rmi_top_c0,bench_sustained_llrs_per_cycle,58.16
+rmi_top_c0,bench_sustained_llrs_per_cycle,56.25
 rmi_top_c0,cell_area_um2,1948.65
 rmi_top_c0,core_area_um2,90190.2
 rmi_top_c0,die_area_um2,90845.6
@@ -226,7 +244,7 @@ rmi_top_d0,bench_activity_to_ns,7961
 rmi_top_d0,bench_cycles,8265
 rmi_top_d0,bench_peak_llrs_per_cycle,64
 rmi_top_d0,bench_read_latency_cycles,7
-rmi_top_d0,bench_sustained_llrs_per_cycle,58.16
+rmi_top_d0,bench_sustained_llrs_per_cycle,56.25
 rmi_top_d0,cell_area_um2,2050.59
 rmi_top_d0,core_area_um2,90190.2
 rmi_top_d0,die_area_um2,90845.6
@@ -245,7 +263,7 @@ rmi_top_d1,bench_activity_to_ns,7961
 rmi_top_d1,bench_cycles,8265
 rmi_top_d1,bench_peak_llrs_per_cycle,64
 rmi_top_d1,bench_read_latency_cycles,7
-rmi_top_d1,bench_sustained_llrs_per_cycle,58.16
+rmi_top_d1,bench_sustained_llrs_per_cycle,56.25
 rmi_top_d1,cell_area_um2,2050.59
 rmi_top_d1,core_area_um2,90190.2
 rmi_top_d1,die_area_um2,90845.6
@@ -259,3 +277,22 @@ rmi_top_d1,setup_slack_ns,0.075522
 rmi_top_d1,synth_cells,5680
 rmi_top_d1,timed_endpoints,17452
 rmi_top_d1,wire_length_um,442907
+rmi_top_e0,bench_activity_from_ns,578
+rmi_top_e0,bench_activity_to_ns,7791
+rmi_top_e0,bench_cycles,8096
+rmi_top_e0,bench_peak_llrs_per_cycle,64
+rmi_top_e0,bench_read_latency_cycles,7
+rmi_top_e0,bench_sustained_llrs_per_cycle,56.25
+rmi_top_e0,cell_area_um2,2042.7
+rmi_top_e0,core_area_um2,90190.2
+rmi_top_e0,die_area_um2,90845.6
+rmi_top_e0,excepted_endpoints,1526
+rmi_top_e0,exceptions,9
+rmi_top_e0,hold_slack_ns,0.006006
+rmi_top_e0,max_delays_ns,1
+rmi_top_e0,period_ns,1
+rmi_top_e0,power_mw,98.2345
+rmi_top_e0,setup_slack_ns,0.107118
+rmi_top_e0,synth_cells,5702
+rmi_top_e0,timed_endpoints,17454
+rmi_top_e0,wire_length_um,443304
