@@ -160,6 +160,10 @@ pending set's rows to the row generators at START (``u_config.pending_before[1]`
 flat +37.8 ps against +20 ps, hold +2.1, +5.0, +6.0 and flat +2.1 ps against 0, SLVT 10.0% at the top, IR drop
 1.75% summed.
 
+Both were then run again with ``--release`` on the same layouts, the front end first: ``rmi_frontend_e0`` SIGNOFF
+PASS, 28 passed (18 minutes), and ``rmi_top_e0`` SIGNOFF PASS, 31 passed (23 minutes). Each report says
+``release: true``, and both record checks passed against the rows written above.
+
 ``make checks-e0`` (on the flow's extraction, as ``make signoff`` runs it) passed every check that it ran: scan shift
 and trace at every level, clock slew, the clock across the hierarchy, flat timing, the four-state runs on the RTL and
 on E0's routed netlists with E0's defines, the top's outline and pins against A0's, the retimed lists, and the
@@ -205,7 +209,8 @@ open in the README and not mended here.
 What was not run
 ----------------
 
-- No release run, and no ``make signoff`` as a whole. E0's configurations ran one at a time in the working build.
+- No release run, and no ``make signoff`` as a whole. E0's configurations ran one at a time in the working build,
+  with and without the release bars.
 - B0, C0 and D0's front end and top were not rebuilt on this machine, and their configurations took only the new
   bench figures (``--only bench --record``). A0's front end took the bench, power and record checks.
 - D1 was not built. It is no longer part of ``make signoff``.
