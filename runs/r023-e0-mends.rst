@@ -164,6 +164,13 @@ Both were then run again with ``--release`` on the same layouts, the front end f
 PASS, 28 passed (18 minutes), and ``rmi_top_e0`` SIGNOFF PASS, 31 passed (23 minutes). Each report says
 ``release: true``, and both record checks passed against the rows written above.
 
+.. figure:: ../doc/images/rmi_top_e0_routed.png
+   :width: 100%
+   :alt: E0's top after routing, with its front end along the north edge and D0's four slices
+
+   E0's top after routing, as ``make layout-e0`` draws it (``flow/picture.tcl``). The front end's own picture
+   is ``doc/images/rmi_frontend_e0_routed.png``.
+
 ``make checks-e0`` (on the flow's extraction, as ``make signoff`` runs it) passed every check that it ran: scan shift
 and trace at every level, clock slew, the clock across the hierarchy, flat timing, the four-state runs on the RTL and
 on E0's routed netlists with E0's defines, the top's outline and pins against A0's, the retimed lists, and the
