@@ -59,7 +59,12 @@ module rmi_config_cdc
       prepare        <= 1'b0;
       request        <= 1'b0;
     end else begin
+`ifdef RMI_REVISION_E0
+      // a write of CTRL.COMMIT = 1 while COMMIT reads 1 has no effect
+      commit_pending <= (commit_write && !commit_busy) || (commit_pending && !launch);
+`else
       commit_pending <= commit_write || (commit_pending && !launch);
+`endif
       resend         <= (has_set && !core_running) || (resend && !launch);
       has_set        <= has_set || (launch && commit_pending);
       prepare        <= launch;
