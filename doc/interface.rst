@@ -624,10 +624,9 @@ Where requests meet
      - Results come in the order of the READs, one per cycle when issued one per
        cycle.
    * - COMMIT and START
-     - A START uses the pending set as it stood before its edge. A set taken at
-       the same edge becomes pending and waits for the next START. A START
-       accepted before COMMIT clears uses the previous pending set or the new
-       one, whole.
+     - A START uses the pending set, a set taken at the START's own edge
+       included. A START accepted before COMMIT clears uses the previous
+       pending set or the new one, whole.
    * - COMMIT while a block is received or read
      - No effect on the active set, the open block or any READ. From E0 on
        it does not lower ``cmd_ready`` or ``opd_ready`` either.
