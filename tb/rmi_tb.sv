@@ -615,11 +615,12 @@ module rmi_tb;
       held_valid = 0;
     endfunction
 
-    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              input logic [3:0] strb, output logic [31:0] rdata, output bit err,
-                              output bit discard);
+    // a transfer whose setup phase starts at the pclk edge just passed. The
+    // bus is left selected, so the next transfer can follow back to back.
+    task apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                      input logic [3:0] strb, output logic [31:0] rdata, output bit err,
+                      output bit discard);
       int waited = 0;
-      ptick();
       pin_apb_psel    = 1'b1;
       pin_apb_penable = 1'b0;
       pin_apb_pwrite  = write;
@@ -640,16 +641,31 @@ module rmi_tb;
       rdata   = apb_seen_rdata;
       err     = apb_seen_err;
       discard = apb_seen_discard;
+    endtask
+
+    task apb_idle();
       pin_apb_psel    = 1'b0;
       pin_apb_penable = 1'b0;
       pin_apb_pwrite  = 1'b0;
       put();
     endtask
 
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                    input logic [3:0] strb, output logic [31:0] rdata, output bit err,
+                    output bit discard);
+      ptick();
+      apb_transfer(write, addr, wdata, strb, rdata, err, discard);
+      apb_idle();
+    endtask
+
+    function void shadow_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+      logic [31:0] bytes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+      cfg_regs[addr[4:2]] = ((cfg_regs[addr[4:2]] & ~bytes) | (data & bytes)) & reg_mask(addr);
+    endfunction
+
     task apb_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
                              input bit expect_err = 0);
       logic [31:0] rdata;
-      logic [31:0] bytes;
       bit err;
       bit discard;
       apb_access(1, addr, data, strb, rdata, err, discard);
@@ -657,10 +673,8 @@ module rmi_tb;
         return;
       if (err != expect_err)
         fail($sformatf("APB write 0x%03h: pslverr %0d, expected %0d", addr, err, expect_err));
-      if (!err && is_cfg(addr)) begin
-        bytes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
-        cfg_regs[addr[4:2]] = ((cfg_regs[addr[4:2]] & ~bytes) | (data & bytes)) & reg_mask(addr);
-      end
+      if (!err && is_cfg(addr))
+        shadow_write(addr, data, strb);
     endtask
 
     task apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 0);

@@ -2127,6 +2127,120 @@
       note($sformatf("%0d of %0d core resets read counts other than those from before the reset", stale, resets));
     endtask
 
+    // reads of CTRL back to back from the pclk edge just passed until COMMIT
+    // reads 0. Reads are counted in pclk periods after edge from, to the edge
+    // that ends the read's setup phase, at which prdata is sampled.
+    task commit_reads(input int unsigned from, output int first_zero, output int last_one);
+      logic [31:0] data;
+      bit err;
+      bit discard;
+      int polls = 0;
+      int sampled;
+
+      last_one = 0;
+      do begin
+        sampled = int'(pcycle - from) + 1;
+        apb_transfer(0, REG_CTRL, 32'h0, 4'h0, data, err, discard);
+        if (err)
+          fail("APB read 0x000: pslverr 1, expected 0");
+        if (data[0])
+          last_one = sampled;
+        polls++;
+      end while (data[0] && polls < COMMIT_POLLS);
+      apb_idle();
+      first_zero = sampled;
+      if (data[0])
+        fail("COMMIT still reads 1 after polling");
+    endtask
+
+    task commit_write_now(output bit err);
+      logic [31:0] data;
+      bit discard;
+      apb_transfer(1, REG_CTRL, 32'h1, 4'hF, data, err, discard);
+    endtask
+
+    // a write of CTRL = 1 that follows a write of CTRL = 1 back to back, and so
+    // finds COMMIT reading 1, has no effect
+    task repeated_commit_write();
+      code_set_t s = make_set(640, 2, 0, 5000, 0, 0, 8'h7F);
+      int unsigned first_write;
+      int first_zero;
+      int last_one;
+      bit err;
+
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        apb_write(addr, set_field(s, addr));
+      apb_expect(REG_CTRL, 32'h0);
+
+      ptick();
+      commit_write_now(err);
+      first_write = pcycle;
+      held = s;
+      held_valid = 1;
+      commit_write_now(err);
+      if (err)
+        fail("APB write 0x000 while COMMIT reads 1: pslverr 1, expected 0");
+      commit_reads(first_write, first_zero, last_one);
+      note($sformatf("repeated write of CTRL = 1: COMMIT read 0 %0d pclk periods after the first write", first_zero));
+      if (first_zero > 11)
+        fail($sformatf("COMMIT read 1 %0d pclk periods after a write of CTRL = 1 repeated while it read 1, expected 0 by 11",
+                       last_one));
+
+      apb_wait_commit();
+      run_block(s, 1, 0, LLR_SMALL);
+    endtask
+
+    // a write of CTRL = 1 after every refused write of the next set's CFG
+    // registers, from the cycle after the commit's own write. One of these can
+    // land just after COMMIT falls and commit the held set again, so COMMIT
+    // must read 0 by 11 pclk periods after the last of them.
+    task commit_writes_between_refusals();
+      code_set_t s = make_set(640, 2, 0, 5000, 0, 0, 8'h7F);
+      code_set_t next = make_set(1200, 4, 16, 6000, 100, 20, 8'h40);
+      int unsigned first_write;
+      int unsigned last_write;
+      int refused = 0;
+      int first_zero;
+      int last_one;
+      logic [31:0] data;
+      bit err;
+      bit discard;
+
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4)
+        apb_write(addr, set_field(s, addr));
+      apb_expect(REG_CTRL, 32'h0);
+
+      ptick();
+      commit_write_now(err);
+      first_write = pcycle;
+      last_write = pcycle;
+      held = s;
+      held_valid = 1;
+      for (logic [11:0] addr = REG_E; addr <= REG_FVALUE; addr += 4) begin
+        apb_transfer(1, addr, set_field(next, addr), 4'hF, data, err, discard);
+        if (!err) begin
+          shadow_write(addr, set_field(next, addr), 4'hF);
+          continue;
+        end
+        refused++;
+        commit_write_now(err);
+        last_write = pcycle;
+        if (err)
+          fail("APB write 0x000 after a refused CFG write: pslverr 1, expected 0");
+      end
+      commit_reads(last_write, first_zero, last_one);
+      note($sformatf("writes of CTRL = 1 after %0d refused CFG writes: COMMIT read 0 %0d pclk periods after the last, %0d after the first",
+                     refused, first_zero, first_zero + int'(last_write - first_write)));
+      if (refused == 0)
+        fail("bench fault: no CFG write was refused during the commit");
+      if (first_zero > 11)
+        fail($sformatf("COMMIT read 1 %0d pclk periods after the last write of CTRL = 1 after a refused CFG write (%0d after the first), expected 0 by 11",
+                       last_one, last_one + int'(last_write - first_write)));
+
+      apb_wait_commit();
+      run_block(s, 1, 0, LLR_SMALL);
+    endtask
+
     // rejected sets whose filler range ends above 65,535, and one below, after
     // a core reset so that every word reads the clear pattern
     task rejected_filler_end();
@@ -2168,6 +2282,9 @@
       note("SAT_EVENTS after a START done");
       status_in_core_reset();
       note("status reads in a core reset done");
+      repeated_commit_write();
+      commit_writes_between_refusals();
+      note("writes of CTRL = 1 while COMMIT reads 1 done");
       rejected_filler_end();
       note("rejected filler end done");
     endtask
