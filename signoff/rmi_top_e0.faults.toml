@@ -28,3 +28,8 @@ fails = "bench"
 name = "e0_id"
 patch = "tests/cases/e0_id_fault.patch"
 fails = "bench"
+
+[[fault]]
+name = "e0_commit_again"
+patch = "tests/cases/e0_commit_again_fault.patch"
+fails = "bench"
