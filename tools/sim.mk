@@ -106,7 +106,7 @@ sim-extremes-bad:
 	grep -q 'got -128, expected -127\.\.-127' $(SIM_BUILD)/d1_bad.log
 	@echo "sim-extremes-bad: $$(grep '^BENCH ' $(SIM_BUILD)/d1_bad.log | tail -n 1)"
 
-# The bench with E0's expectations against D1's RTL must fail in +test=e0_rules on each of the five
+# The bench with E0's expectations against D1's RTL must fail in +test=e0_rules on each of the six
 # rules that E0 mends. The define reaches the bench alone, as in sim-extremes-bad.
 SIM_E0_BAD_FILES = $(SIM_RTL) macros/rmi_sram_1r1w_128x64/rmi_sram_1r1w_128x64.v tests/cases/e0_expectations.sv \
 	tb/rmi_ref_pkg.sv tb/rmi_tb.sv
@@ -124,5 +124,7 @@ sim-e0-bad:
 	grep -m 1 -E 'with a 1-beat set pending taken [0-9]+ edges after its offer, expected 1' $(SIM_BUILD)/e0_bad.log
 	grep -m 1 -E 'SAT_EVENTS [0-9]+ for a block of zeros started after a saturating block, expected 0' $(SIM_BUILD)/e0_bad.log
 	grep -m 1 -E 'BEAT_COUNT [0-9]+ during a core reset, expected 20 from before it' $(SIM_BUILD)/e0_bad.log
+	grep -m 1 -E 'COMMIT read 1 [0-9]+ pclk periods after a write of CTRL = 1 repeated while it read 1, expected 0 by 11' \
+	  $(SIM_BUILD)/e0_bad.log
 	grep -m 1 -F 'READ w 4095 lane 7 (position 32767): got 0, expected 90..90' $(SIM_BUILD)/e0_bad.log
 	@echo "sim-e0-bad: $$(grep '^BENCH ' $(SIM_BUILD)/e0_bad.log | tail -n 1)"
