@@ -9,7 +9,7 @@ second review of the plan, made the same way, gave rows R2-1 to R2-4. Every
 case held for the plan as written, and the plan was changed as stated. No
 requirement was eased. Rows C0-1 to C0-5 are the risks of the C0 stepping
 (see the specification, section "Stepping C0"), each with the check or run that
-covers it. Rows E0-1 to E0-5 are faults of the RTL against the interface
+covers it. Rows E0-1 to E0-6 are faults of the RTL against the interface
 specification, found after release 1.1 and mended in E0. Tests are named by the
 testbench's ``+test`` plusarg.
 
@@ -345,3 +345,11 @@ testbench's ``+test`` plusarg.
      - serious
      - The snapshot is not captured while the core domain is in reset.
      - as E0-1; 40 core resets of 2 us in ``+test=e0_rules``
+   * - E0-6
+     - A write of CTRL.COMMIT = 1 while COMMIT reads 1 is held and commits the
+       set a second time once the first commit ends, so COMMIT reads 1 up to
+       22 ``pclk`` periods after the first write in place of 11, and before E0
+       a second build holds ``cmd_ready`` low.
+     - minor
+     - The write is taken only while COMMIT reads 0.
+     - as E0-1

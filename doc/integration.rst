@@ -531,7 +531,7 @@ D1 on a READ returns -127 for a stored -128, and ID reads 0x524D_4902
 E0
 --
 
-E0 is a full-layer stepping that carries D1's change and mends five rules of the
+E0 is a full-layer stepping that carries D1's change and mends six rules of the
 interface (Taormina-RMI interface specification, section "Revisions"). ID reads
 0x524D_4903. Its views stand in ``build/handoff/e0/``, and its SDC files are
 C0's (``constraints/c0/``). For the chip it is D0 with these differences:

@@ -486,7 +486,7 @@ the cases below, and the transfer then has no effect and returns
    * - Write to a CFG register while COMMIT reads 1
      - ``apb_pslverr`` = 1
    * - Write to CTRL while COMMIT reads 1
-     - No effect, ``apb_pslverr`` = 0
+     - No effect from E0 on (section "Revisions"), ``apb_pslverr`` = 0
    * - Write of 0 to COMMIT
      - No effect, ``apb_pslverr`` = 0
 
@@ -743,7 +743,7 @@ Revisions
 ---------
 
 Each revision reads its own value in bits [7:0] of ID. D1 changes the READ
-result of a stored -128, and E0 carries D1's change and mends five rules that
+result of a stored -128, and E0 carries D1's change and mends six rules that
 the earlier revisions break. The table gives what each revision does where they
 differ.
 
@@ -782,6 +782,12 @@ differ.
      - May return a snapshot taken inside the reset, with cleared counts, or
        one copied while it changes
      - The last snapshot taken before the reset
+   * - Write of CTRL.COMMIT = 1 while COMMIT reads 1 (section "Registers")
+     - The set is committed once more after the commit in progress, so COMMIT
+       reads 1 for up to about 22 ``pclk`` periods after the first write, and
+       for as long as such writes go on. The second commit's build holds
+       ``cmd_ready`` low for another 52 cycles
+     - No effect
 
 Scan and test
 -------------

@@ -1292,7 +1292,7 @@ rewires 534 cells. No touched net stands over 85 ps at SS after the repeaters.
 Stepping E0
 -----------
 
-E0 is a full-layer stepping that carries D1's change and mends five rules that
+E0 is a full-layer stepping that carries D1's change and mends six rules that
 the earlier revisions break (Taormina-RMI interface specification, section
 "Revisions"). Its RTL is D1's with the define ``RMI_REVISION_E0``, and its ID
 reads 0x524D_4903. The front end and the top are laid out afresh with D0's flow,
@@ -1314,7 +1314,7 @@ pending set then hold 368 bits, 56 more than D1's pending rows. ``start_small`` 
 ``opd_ready`` reads it in the cycle that accepts a START. The front end has 157
 more flip-flops than D1's (7,497).
 
-The other four mends are small. The term of ``opd_ready`` for a block of one
+The other five mends are small. The term of ``opd_ready`` for a block of one
 beat counts only an accepted START. The clear of SAT_EVENTS comes 5 edges after
 ``st_start`` in place of 4. With the last word of a block on the write lanes at
 edge g, the START is accepted at g+2 at the earliest, and the word's saturation
@@ -1325,4 +1325,7 @@ the edge after the START's, and their last contribution from the block before
 lands by that edge. The clear pattern's end is held at 32,768, so a rejected
 set with fstart + flen above 65,535 no longer loses bit 16 of the end. The
 status crossing captures no snapshot while the core domain is in reset, so the
-APB side never copies a snapshot that changes under it.
+APB side never copies a snapshot that changes under it. The configuration
+crossing takes a write of CTRL.COMMIT = 1 only while COMMIT reads 0. A write
+taken while a commit was in progress was held until the acknowledge fell, and
+then sent the held set a second time.
