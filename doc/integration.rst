@@ -547,4 +547,4 @@ C0's (``constraints/c0/``). For the chip it is D0 with these differences:
   through a commit, and status reads during a core reset return the counts from
   before it.
 - Every spare of D0's plan stands in E0 too, none of them used: 1,311 in the
-  front end, 703 at the top and 513 in each slice (run r023).
+  front end, 703 at the top and 513 in each slice (run r024).

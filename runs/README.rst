@@ -692,3 +692,36 @@ B0's hold uncertainty of 10 ps and 90 ps transition limit.
      - 0
      - 16,486
      - 2,043
+   * - `r024 <r024-e0-commit-write.rst>`_
+     - 3f30e19
+     - rmi_slice D0
+     - SIGNOFF PASS, release bars
+     - +84.2
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 24,250
+     - 4,016
+   * - `r024 <r024-e0-commit-write.rst>`_
+     - 3f30e19
+     - rmi_frontend E0
+     - SIGNOFF PASS, release bars
+     - +34.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 57,512
+     - 8,249
+   * - `r024 <r024-e0-commit-write.rst>`_
+     - 3f30e19
+     - rmi_top E0
+     - SIGNOFF PASS, release bars
+     - +93.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 16,414
+     - 2,045

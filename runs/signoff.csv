@@ -283,16 +283,16 @@ rmi_top_e0,bench_cycles,8096
 rmi_top_e0,bench_peak_llrs_per_cycle,64
 rmi_top_e0,bench_read_latency_cycles,7
 rmi_top_e0,bench_sustained_llrs_per_cycle,56.25
-rmi_top_e0,cell_area_um2,2042.7
+rmi_top_e0,cell_area_um2,2044.9
 rmi_top_e0,core_area_um2,90190.2
 rmi_top_e0,die_area_um2,90845.6
-rmi_top_e0,excepted_endpoints,1526
+rmi_top_e0,excepted_endpoints,1530
 rmi_top_e0,exceptions,9
-rmi_top_e0,hold_slack_ns,0.006006
+rmi_top_e0,hold_slack_ns,0.006556
 rmi_top_e0,max_delays_ns,1
 rmi_top_e0,period_ns,1
-rmi_top_e0,power_mw,98.2345
-rmi_top_e0,setup_slack_ns,0.107118
-rmi_top_e0,synth_cells,5702
-rmi_top_e0,timed_endpoints,17454
-rmi_top_e0,wire_length_um,443304
+rmi_top_e0,power_mw,98.2453
+rmi_top_e0,setup_slack_ns,0.093046
+rmi_top_e0,synth_cells,5692
+rmi_top_e0,timed_endpoints,17456
+rmi_top_e0,wire_length_um,442618
