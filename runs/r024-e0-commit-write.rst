@@ -155,8 +155,9 @@ What was not run
 
 - No release run, and no ``make signoff`` as a whole. The three configurations ran one at a time in the working
   build.
-- The clock-slew check reads the top's worst clock slew at SS as 60.5 ps against the A0 build target of 55 ps,
-  within the 90 ps bar, as in run r023.
+- The clock-slew check reads the top's worst clock slew at SS as 60.5 ps, at the clock buffer of spare cluster 17,
+  over the top's build target of 55 ps, which it reports and does not judge, and within the 90 ps bar. Run r023 did
+  not record this figure, so whether the new layout changed it is not known.
 - The mutants check passed at every level, and its survivors are listed here. At the top it left two that run r004
   explains (``!hit_older`` in ``rmi_bank.sv``, the tail phase constant in ``rmi_fe_config.sv``). In the front end it
   left three that run r004 explains (``carry_mask[7]`` stuck at 0, the reset of a row's ``carry_valid`` lost,
