@@ -1867,6 +1867,91 @@
       apb_expect(REG_SATS, 32'(sats));
     endtask
 
+    function int word_bank(int word);
+      int row = (word >> 5) & 7;
+      return ((word >> 2) & 7) ^ row ^ (row >> 1);
+    endfunction
+
+    // one block of +100 at the chosen positions and 0 elsewhere, in which each
+    // chosen position must saturate once
+    task chosen_saturations(code_set_t s, bit chosen[int], string name);
+      int values[int];
+      int sats = 0;
+      logic [31:0] data;
+      bit taken;
+
+      start_block(1);
+      command_idle();
+      for (int b = 0; b < beats_of(s); b++) begin
+        logic [511:0] beat_data = '0;
+        for (int lane = 0; lane < llrs_in_beat(s, b); lane++) begin
+          int p = position_of(s, 64 * b + lane);
+          int llr = chosen.exists(p) ? 100 : 0;
+          int sum = (values.exists(p) ? values[p] : pattern_at(s, p)) + llr;
+          if (sum < -128 || sum > 127)
+            sats++;
+          values[p] = sat8(sum);
+          beat_data[8*lane +: 8] = 8'(llr);
+        end
+        beat(beat_data, taken);
+        if (!taken) begin
+          fail($sformatf("%s: beat %0d not accepted", name, b));
+          break;
+        end
+      end
+      beat_idle();
+      if (sats != chosen.size())
+        fail($sformatf("bench fault: %s gives %0d saturations for %0d positions", name, sats, chosen.size()));
+
+      read_buffer(s);
+      wait_reads();
+      snapshot_wait();
+      apb_read(REG_SATS, data);
+      if (data !== 32'(sats))
+        fail($sformatf("SAT_EVENTS %0d with %s, expected %0d", data, name, sats));
+    endtask
+
+    // Qm 1 blocks with one word in every bank of every slice and two LLRs at
+    // every position, saturating one lane of every word, then one bank of
+    // every slice and then every word of one slice
+    task isolated_saturations();
+      code_set_t s = make_set(512, 1, 0, 256, 0, 0, 0);
+      int words = int'(s.ncb) / 8;
+      bit chosen[int];
+      int per_slice[4];
+
+      commit(s);
+      for (int lane = 0; lane < 8; lane++) begin
+        chosen.delete();
+        for (int word = 0; word < words; word++)
+          chosen[word * 8 + lane] = 1;
+        chosen_saturations(s, chosen, $sformatf("lane %0d saturating alone in its words", lane));
+      end
+
+      for (int bank = 0; bank < 8; bank++) begin
+        chosen.delete();
+        per_slice = '{0, 0, 0, 0};
+        for (int word = 0; word < words; word++)
+          if (word_bank(word) == bank) begin
+            per_slice[word % 4]++;
+            for (int lane = 0; lane < 8; lane++)
+              chosen[word * 8 + lane] = 1;
+          end
+        foreach (per_slice[slice])
+          if (per_slice[slice] != 1)
+            fail($sformatf("bench fault: %0d words of bank %0d in slice %0d", per_slice[slice], bank, slice));
+        chosen_saturations(s, chosen, $sformatf("bank %0d saturating alone in its slice", bank));
+      end
+
+      for (int slice = 0; slice < 4; slice++) begin
+        chosen.delete();
+        for (int word = slice; word < words; word += 4)
+          for (int lane = 0; lane < 8; lane++)
+            chosen[word * 8 + lane] = 1;
+        chosen_saturations(s, chosen, $sformatf("slice %0d saturating alone", slice));
+      end
+    endtask
+
     // -128 reached by saturating repeats, by a filler value of 0x80 and by
     // HARQ combining, each read back in every lane, and the ID register
     task test_extremes();
@@ -1913,6 +1998,10 @@
       extreme_reads(second, "HARQ second transmission", '{0, 8, 16, 24, 32, 40, 48, 56, 3, 4093});
       expect_sat_events(sats);
       note($sformatf("HARQ: %0d saturating additions", sats));
+
+      // saturations confined to one lane, one bank or one slice
+      isolated_saturations();
+      note("isolated saturations done");
     endtask
 
     // short run for the four-state check of control outputs after reset
