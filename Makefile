@@ -46,13 +46,13 @@ include scripts/pictures.mk
 
 .PHONY: ci function early flow-check check-floorplan-bad signoff clean
 
-# continuous integration: function at every level with mutants and coverage, the bench on D0's, D1's
-# and E0's RTL with the faults planted in D1's read-out and in E0's mends, the slice's flow through
-# global placement, its equivalence, early sign-off and the floorplan check
+# continuous integration: function at every level with mutants, coverage and the faults planted in the
+# saturation count, the bench on D0's, D1's and E0's RTL with the faults planted in D1's read-out and in
+# E0's mends, the slice's flow through global placement, its equivalence, early sign-off and the floorplan check
 ci: function flow-check early
 
 function:
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top.toml --only lock,design,bench,mutants,coverage,faults
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_frontend.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_slice.toml --only lock,design,bench
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/rmi_top_d0.toml --only design,bench

@@ -1,4 +1,4 @@
-include = "signoff/rmi_top.limits.toml"
+include = ["signoff/rmi_top.limits.toml", "signoff/rmi_top.faults.toml"]
 design = "design.json"
 
 [files]
