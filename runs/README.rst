@@ -5,7 +5,8 @@ Each row is a run that decided something. Slack is at the slow corner (SS, 0.63 
 of setup uncertainty. Placement runs use ideal clocks and estimated parasitics; routed runs are sign-off's figures from
 extracted parasitics, with hold at the worst corner. Area is standard-cell area from the
 flow's report, SRAMs and partitions excluded. Overflow is the trial global route's final overflow. B0 rows are timed with
-B0's hold uncertainty of 10 ps and 90 ps transition limit.
+B0's hold uncertainty of 10 ps and 90 ps transition limit. Runs r004, r017 and r025 changed the testbench and its
+checks alone, and have no row.
 
 .. list-table::
    :header-rows: 1
